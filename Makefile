@@ -72,7 +72,8 @@ FLOORPLAN_SCRIPTS := $(filter-out $(PLACE_SCRIPTS) $(LATER_SCRIPTS),$(sort $(wil
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         $(ORFS_TOOL_VARS) -o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
 
-.PHONY: all synth floorplan place cts route final views eco signoff readme-picture timing eq check-floorplan check-floorplan-case early picture clean FORCE
+.PHONY: all synth floorplan place cts route final views eco signoff readme-picture timing eq check-floorplan check-floorplan-case \
+  bump-sources check-bump-sources check-bump-sources-case early picture clean FORCE
 all: place
 
 # Record a stage's inputs by content
@@ -269,6 +270,22 @@ check-floorplan-case:
 	  echo "check-floorplan-case: the bad layout passed"; exit 1; \
 	fi
 	@echo "check-floorplan-case: the bad layout failed, as it must"
+
+# Feed points of the sign-off configuration against the grid's bump sites
+PDN_LOG := $(LOGS)/2_4_floorplan_pdn.log
+
+bump-sources: $(PLACED_DEF)
+	$(PYTHON) scripts/bump_sources.py --log $(PDN_LOG) --toml signoff/kamakura_tsu.toml
+
+check-bump-sources: $(PLACED_DEF)
+	$(PYTHON) scripts/bump_sources.py --check --log $(PDN_LOG) --toml signoff/kamakura_tsu.toml
+
+# Show the check failing on a grid whose sites differ from the configuration's
+check-bump-sources-case:
+	if $(PYTHON) scripts/bump_sources.py --check --log tests/cases/bump_sites_moved.log --toml signoff/kamakura_tsu.toml; then \
+	  echo "check-bump-sources-case: the moved site passed"; exit 1; \
+	fi
+	@echo "check-bump-sources-case: the moved site failed, as it must"
 
 # Constraints and taps of the placed design
 early: $(PLACED_DEF)

@@ -235,8 +235,17 @@ set column_y0 [snap_down [expr {$core_y0 + ($core_height - 4 * $ram64_pitch) / 2
 set column_y1 [format %.3f [expr {$column_y0 + 3 * $ram64_pitch + $ram64_height}]]
 
 # Size the telemetry region between the read column and the egress band
+# The region ends west of the easternmost power column of the bump lattice, so that the egress band has
+# VDD bumps of its own.
+source [file join $flow_dir bumps.tcl]
+lassign [bump_power_origin $die_width $die_height] power_x0 power_y0
+set top_rows [bump_power_lines $power_y0 0 [expr {$core_y1 - $::bump_pad_radius}]]
+if {$core_y1 - [lindex $top_rows end] > $::bump_step + $::bump_pad_radius} {
+  error "floorplan: no VDD bump row within [expr {$::bump_step + $::bump_pad_radius}] um of the core's north edge, the last at y [lindex $top_rows end]"
+}
 set tel_x0 [snap_up [expr {$beat_x1 + $halo + $row_min + $domain_gap}] $macro_grid_x]
-set tel_x1 [snap_down [expr {$core_x1 - $egress_width - $domain_gap}] $macro_grid_x]
+set tel_x1 [snap_down [expr {min($core_x1 - $egress_width - $domain_gap, \
+  $power_x0 - $::bump_pad_radius - $::bump_clearance)}] $macro_grid_x]
 set tel_width [expr {$tel_x1 - $tel_x0}]
 set pair_width [expr {2 * $ram128_width + $channel}]
 set record_x0 [snap_down [expr {$tel_x0 + ($tel_width - $pair_width) / 2}] $macro_grid_x]
@@ -246,13 +255,29 @@ if {$record_x0 - $tel_x0 < $row_min + $halo || $tel_x1 - $record_end < $row_min 
   error "floorplan: no room for rows beside the record buffer"
 }
 
+# The record strip is tall enough to hold the lowest row of VDD bumps, because the telemetry region's M8
+# and M9 straps cannot feed it.
 set strip_area [area_of $rec_insts]
-set strip_height [expr {max($strip_area / ($tel_width * $band_density), 5.4)}]
+set strip_height [expr {max($strip_area / ($tel_width * $band_density), 5.4, \
+  $power_y0 + $::bump_pad_radius + $::bump_clearance - $core_y0)}]
 set tel_y0 [snap_up [expr {$core_y0 + $strip_height + $domain_gap}] $macro_grid_y]
 set tel_area [area_of $tel_insts]
 set pair_area [expr {($pair_width + 2 * $halo) * ($ram128_height + $halo)}]
 set tel_height [expr {max(($tel_area / $band_density + $pair_area) / $tel_width, $ram128_height + $halo + $row_min)}]
+# The region holds two rows of VDD_TEL bumps
+set tel_rows [bump_power_lines $power_y0 [expr {$tel_y0 + $::bump_pad_radius + $::bump_clearance}] $die_height]
+if {[llength $tel_rows] < 2} {
+  error "floorplan: the die has no room for two VDD_TEL bump rows"
+}
+set tel_height [expr {max($tel_height, [lindex $tel_rows 1] + $::bump_pad_radius + $::bump_clearance - $tel_y0)}]
 set tel_y1 [snap_up [expr {$tel_y0 + $tel_height}] $row_pair]
+set tel_columns [bump_power_lines $power_x0 [expr {$tel_x0 + $::bump_pad_radius + $::bump_clearance}] \
+  [expr {$tel_x1 - $::bump_pad_radius - $::bump_clearance}]]
+if {[llength $tel_columns] < 2} {
+  error "floorplan: the telemetry region has room for [llength $tel_columns] VDD_TEL bump columns"
+}
+puts [format "floorplan: bump lattice power origin %.3f %.3f, %d VDD_TEL columns, %d rows" \
+  $power_x0 $power_y0 [llength $tel_columns] 2]
 set clamp_height [expr {max([area_of $clamp_insts] / ($tel_width * $band_density), 5.4)}]
 set clamp_y0 [format %.3f [expr {$tel_y1 + $domain_gap}]]
 set clamp_y1 [snap_up [expr {$clamp_y0 + $clamp_height}] $row_pair]

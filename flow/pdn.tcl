@@ -32,18 +32,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name TEL -region PD_TEL -power VDD_TEL -ground VSS
 
 # Lay out the bump lattice
-# Bumps of one net are 40 um apart in x and y, and the power lattice is offset from the ground lattice by
-# 20 um in both, so the M9 columns alternate between power and ground every 20 um. Ground sits on the
-# telemetry region's centre, so the VDD_TEL bumps stand symmetrically inside the region.
-set bump_pitch 40.0
-set bump_step [expr {$bump_pitch / 2}]
-set pad_radius 8.0
-set center_x [expr {($tel_x0 + $tel_x1) / 2}]
-set center_y [expr {($tel_y0 + $tel_y1) / 2}]
-set column_first [expr {-int(($center_x - $pad_radius) / $bump_step)}]
-set column_last [expr {int(($die_width - $pad_radius - $center_x) / $bump_step)}]
-set row_first [expr {-int(($center_y - $pad_radius) / $bump_step)}]
-set row_last [expr {int(($die_height - $pad_radius - $center_y) / $bump_step)}]
+# The lattice is anchored to the die's south-east corner (flow/bumps.tcl); ground sites lie 20 um west of
+# and 20 um north of the power sites.
+source [file join [file dirname [file normalize [info script]]] bumps.tcl]
+set bump_pitch $::bump_pitch
+set bump_step $::bump_step
+set pad_radius $::bump_pad_radius
+lassign [bump_power_origin $die_width $die_height] power_x0 power_y0
+set center_x [expr {$power_x0 - $bump_step}]
+set center_y [expr {$power_y0 + $bump_step}]
+set column_first [expr {-int(floor(($center_x - $::bump_inset) / $bump_step + 1e-6))}]
+set column_last [expr {int(floor(($die_width - $::bump_inset - $center_x) / $bump_step + 1e-6))}]
+set row_first [expr {-int(floor(($center_y - $::bump_inset) / $bump_step + 1e-6))}]
+set row_last [expr {int(floor(($die_height - $::bump_inset - $center_y) / $bump_step + 1e-6))}]
 
 # Place M8 and M9 straps of each net on its bump lattice
 # Each net gets its own stripe set, so a grid starts with whichever net comes first inside its area.
@@ -122,3 +123,4 @@ for {set column $column_first} {$column <= $column_last} {incr column} {
   }
 }
 puts "pdn: [expr {[llength $::bump_sites] / 3}] bump sites"
+puts "pdn: bump pads of radius $pad_radius um"

@@ -78,7 +78,7 @@ if {$bridges == 0} {
 }
 
 # Check that every bump site sits on its own net's M9 strap
-set pad_radius 8.0
+set pad_radius $::bump_pad_radius
 set dbu [$block getDbUnitsPerMicron]
 set misplaced 0
 foreach {net x y} $::bump_sites {
