@@ -6,6 +6,23 @@
 # fence edge, so the nets stay short without buffers.
 set block [ord::get_db_block]
 set tel_group [$block findGroup PD_TEL]
+
+# The same cell with at least twice the unit drive, or the cell itself
+# Repair leaves these nets alone, so a weak driver in the domain would reach
+# a clamp in the north strip with a slow edge.
+proc strong_master {master} {
+  if {![regexp {^(.*?)x(p[0-9]+|1|1p5)(_ASAP7_.*)$} [$master getName] -> base drive suffix]} {
+    return $master
+  }
+  foreach drive {2 3 4} {
+    set stronger [[ord::get_db] findMaster "${base}x${drive}${suffix}"]
+    if {$stronger ne "NULL"} {
+      return $stronger
+    }
+  }
+  return $master
+}
+set resized 0
 set clamp_nets 0
 set main_buffers 0
 foreach inst [$block getInsts] {
@@ -35,6 +52,13 @@ foreach inst [$block getInsts] {
       }
       if {[string match u_tel.* [$driver getName]]} {
         set from_domain 1
+        if {![info exists ::clamp_drivers_kept]} {
+          set stronger [strong_master [$driver getMaster]]
+          if {$stronger ne [$driver getMaster]} {
+            $driver swapMaster $stronger
+            incr resized
+          }
+        }
         break
       }
       if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
@@ -62,7 +86,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "clamp nets: $clamp_nets nets from the domain to its clamps kept as they are"
+puts "clamp nets: $clamp_nets nets from the domain to its clamps kept as they are, $resized weak drivers in the domain made stronger"
 if {$main_buffers} {
   error "clamp nets: $main_buffers main-rail buffers between the domain and its clamps"
 }

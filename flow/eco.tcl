@@ -14,6 +14,7 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+set ::clamp_drivers_kept 1
 source $::env(KTSU_ROOT)/flow/clamp_nets.tcl
 
 # Time with sign-off's parasitics

@@ -340,6 +340,14 @@ foreach entry $plan {
       set previous [odb::dbNet_create $block "scan_in\[$index\]"]
       $scan_in connect $previous
     }
+    # Buffer the port, beside the chain's first flop
+    # Every switching port meets a buffer, and the buffer's delay pads hold on the first flop.
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$index"]
+    $buffer setLocation {*}[[lindex $order 0 0] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
+    [$buffer findITerm Y] connect $previous
     set position 0
     foreach member $order {
       set inst [lindex $member 0]
@@ -388,6 +396,19 @@ foreach entry $plan {
       }
       if {$sink eq ""} {
         error "scan stitch: the clamp [$driver_inst getName] has no constant input"
+      }
+      # Buffer the port after the clamp, on the main rail, where nothing else does
+      set clamp_output [$driver_inst findITerm Y]
+      set port_net [$clamp_output getNet]
+      if {[llength [$port_net getBTerms]] > 0} {
+        $clamp_output disconnect
+        set clamped [odb::dbNet_create $block "scan_out_clamped_$index"]
+        $clamp_output connect $clamped
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$index"]
+        $buffer setLocation {*}[$driver_inst getLocation]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $clamped
+        [$buffer findITerm Y] connect $port_net
       }
       [$sink getNet] setDoNotTouch 0
       $sink disconnect
