@@ -327,7 +327,10 @@ SIM_ARGS      := --platform $(PLATFORM_DIR) --views views --sim $(GATE_SIM)
 PYTHON        ?= python3
 PYTHON_EXE    ?= python3
 
-.PHONY: own-checks check-scan-shift check-reset-x check-teloff-x check-tel-clamps check-slvt-share check-outline
+.PHONY: own-checks check-scan-shift check-reset-x check-teloff-x check-tel-clamps check-slvt-share check-outline \
+  check-drop check-drop-case
+
+SIGNOFF_REPORT ?= $(SIGNOFF_FULL)/report.json
 
 own-checks: check-tel-clamps check-slvt-share check-outline check-scan-shift check-reset-x check-teloff-x
 
@@ -352,3 +355,13 @@ check-slvt-share:
 
 check-outline:
 	$(PYTHON) scripts/check_outline.py $(CHECK_DEF) $(CHECK_LEFS)
+
+check-drop:
+	$(PYTHON) scripts/drop_by_rail.py $(SIGNOFF_REPORT)
+
+# Show the drop check failing on a report over the limit
+check-drop-case:
+	if $(PYTHON) scripts/drop_by_rail.py tests/cases/drop_report_high.json; then \
+	  echo "check-drop-case: the high drop passed"; exit 1; \
+	fi
+	@echo "check-drop-case: the high drop failed, as it must"

@@ -74,6 +74,11 @@ step place make place
 step check-floorplan make check-floorplan
 step check-floorplan-case make check-floorplan-case
 
+# Bump feed points of the configuration against the grid
+step bump-sources make check-bump-sources
+step bump-sources-case make check-bump-sources-case
+step drop-case make check-drop-case
+
 # Equivalence of the placed netlist with the RTL
 step equivalence make eq
 
