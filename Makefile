@@ -183,7 +183,7 @@ $(ECO_DIR)/done: $(STAMPS)/eco.inputs
 	  $(subst /results/,/logs/,$(ECO_RESULTS)) $(subst /results/,/reports/,$(ECO_RESULTS))
 	ECO_START_ODB=$(RESULTS)/6_final.odb ECO_END_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_END_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 	ECO_SDC=$(FLOW_SDC) ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) ECO_DIR=$(ECO_DIR) \
-	ECO_SLOW_LIBS="$(SYNTH_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10 \
+	ECO_SLOW_LIBS="$(SYNTH_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=4 \
 	ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R FILL_CELLS="$(ECO_FILL_CELLS)" DONT_USE_CELLS="$(ECO_DONT_USE)" \
 	KTSU_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
@@ -226,11 +226,12 @@ views: $(VIEW_DIR)/kamakura_tsu.lef
 SIGNOFF_FULL ?= build/signoff_full
 
 signoff: final
-	-signoff run signoff/kamakura_tsu.toml --only slack,electrical,clocks --out $(SIGNOFF_TIMING)
+	-signoff run signoff/kamakura_tsu.toml --only parasitics,slack,electrical --out $(SIGNOFF_TIMING)
 	$(MAKE) eco views
 	status=0; \
 	signoff run signoff/kamakura_tsu.toml --out $(SIGNOFF_FULL) || status=1; \
-	$(MAKE) -k own-checks CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) -k own-checks check-drop CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) \
+	  SIGNOFF_REPORT=$(SIGNOFF_FULL)/report.json || status=1; \
 	exit $$status
 
 # Slow-corner timing after global placement, by mode
