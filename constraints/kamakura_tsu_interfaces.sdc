@@ -74,7 +74,10 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Asynchronous reset pins
 # rst_n and presetn reach only their reset synchronizers, which assert asynchronously and release on their own clock.
-# Bound them to one core period like the other crossings.
+# Each pin is referred to the clock of its synchronizer, so the timer counts it as constrained, and bounded to one
+# core period like the other crossings.
+set_input_delay 0 -clock [get_clocks clk] [get_ports rst_n]
+set_input_delay 0 -clock [get_clocks pclk] [get_ports presetn]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n presetn}]
 
 # Drop removal and hold from the reset pins, because the synchronizers release the reset on their own clock.
