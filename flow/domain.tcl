@@ -106,6 +106,42 @@ proc fence_upkeep {} {
   set step [expr {round(0.54 * $dbu)}]
   set joined 0
   set moved 0
+
+  # Let a buffer standing in a main-rail fence join it when that fence holds all of its loads
+  # The tree's buffers in the record strip drive only strip flops, but their own drivers stand outside, so the rule
+  # below would push every one of them to the strip's ends.
+  set tel_group [$block findGroup PD_TEL]
+  set load_joined 1
+  for {set pass 0} {$load_joined && $pass < 20} {incr pass} {
+    set load_joined 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![$inst isPlaced]
+          || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set groups {}
+      foreach other [[$output getNet] getITerms] {
+        if {[$other getInst] ne $inst} {
+          lappend groups [[$other getInst] getGroup]
+        }
+      }
+      set groups [lsort -unique $groups]
+      if {[llength $groups] != 1 || [lindex $groups 0] in [list NULL $tel_group]} {
+        continue
+      }
+      set group [lindex $groups 0]
+      if {[inside_box $inst [lindex [[$group getRegion] getBoundaries] 0]]} {
+        $group addInst $inst
+        incr load_joined
+        incr joined
+      }
+    }
+  }
+
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
       continue

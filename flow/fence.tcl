@@ -25,7 +25,7 @@ set tel_fence [list $tel_x0 [expr {$tel_y0 - $row_height / 2}] $tel_x1 [expr {$t
 make_fence $block PD_TEL $tel_fence $tel_insts VOLTAGE_DOMAIN
 
 # Keep the record port and its clamps in the strip below the domain
-make_fence $block REC_STRIP [list $tel_x0 $core_y0 $tel_x1 [expr {$tel_y0 - $domain_gap}]] $rec_insts
+make_fence $block REC_STRIP [list $tel_x0 $core_y0 $tel_x1 [expr {$core_y0 + $strip_fenced}]] $rec_insts
 
 # Keep the other clamps just north of the domain, where the register bus, idle and scan outputs leave
 make_fence $block CLAMP_NORTH [list $tel_x0 $clamp_y0 $tel_x1 $clamp_y1] $clamp_insts

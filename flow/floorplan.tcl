@@ -256,10 +256,11 @@ if {$record_x0 - $tel_x0 < $row_min + $halo || $tel_x1 - $record_end < $row_min 
 }
 
 # The record strip is tall enough to hold the lowest row of VDD bumps, because the telemetry region's M8
-# and M9 straps cannot feed it.
+# and M9 straps cannot feed it. Only its lower rows are fenced for the record port and its clamps, so that
+# the tree's buffers for those flops can stand right above them.
 set strip_area [area_of $rec_insts]
-set strip_height [expr {max($strip_area / ($tel_width * $band_density), 5.4, \
-  $power_y0 + $::bump_pad_radius + $::bump_clearance - $core_y0)}]
+set strip_fenced [snap_up [expr {max($strip_area / ($tel_width * $band_density), 5.4)}] $row_pair]
+set strip_height [expr {max($strip_fenced, $power_y0 + $::bump_pad_radius + $::bump_clearance - $core_y0)}]
 set tel_y0 [snap_up [expr {$core_y0 + $strip_height + $domain_gap}] $macro_grid_y]
 set tel_area [area_of $tel_insts]
 set pair_area [expr {($pair_width + 2 * $halo) * ($ram128_height + $halo)}]
@@ -300,8 +301,8 @@ puts [format "floorplan: beat buffer x %.3f to %.3f, y %.3f to %.3f" $column_x0 
 puts [format "floorplan: PD_TEL x %.3f to %.3f, y %.3f to %.3f (%d cells, %.1f um2)" \
   $tel_x0 $tel_x1 $tel_y0 $tel_y1 [llength $tel_insts] $tel_area]
 puts [format "floorplan: record buffer x %.3f to %.3f" $record_x0 $record_end]
-puts [format "floorplan: record strip y %.3f to %.3f (%d cells, %.1f um2)" \
-  $core_y0 [expr {$tel_y0 - $domain_gap}] [llength $rec_insts] $strip_area]
+puts [format "floorplan: record strip y %.3f to %.3f, fenced to %.3f (%d cells, %.1f um2)" \
+  $core_y0 [expr {$tel_y0 - $domain_gap}] [expr {$core_y0 + $strip_fenced}] [llength $rec_insts] $strip_area]
 puts [format "floorplan: north clamps y %.3f to %.3f (%d cells)" $clamp_y0 $clamp_y1 [llength $clamp_insts]]
 puts [format "floorplan: statistics stages %d and %d cells, y %.3f to %.3f and %.3f to %.3f" \
   [llength $stage1_insts] [llength $stage2_insts] $stage1_y0 $stage1_y1 $stage2_y0 $stage2_y1]
