@@ -38,6 +38,8 @@ PICTURE        := $(BUILD)/kamakura_tsu.placed.png
 RTL_FILES  := $(sort $(wildcard rtl/*.sv))
 FLOW_SDC   := constraints/kamakura_tsu_flow.sdc
 SDC_FILES  := $(sort $(wildcard constraints/*.sdc))
+# The flow reads its own SDC and the two files it sources, never a mode's
+FLOW_SDC_FILES := $(FLOW_SDC) constraints/kamakura_tsu_clocks.sdc constraints/kamakura_tsu_interfaces.sdc
 MODES      := func teloff
 MACRO_LEFS := $(sort $(wildcard views/tsu_ram2p_*.lef))
 MACRO_LIBS := $(sort $(wildcard views/tsu_ram2p_*.lib))
@@ -60,12 +62,13 @@ SYNTH_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
               $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(MACRO_LEFS))
 
 # Scripts by stage
-PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/clamp_nets.tcl flow/fence_upkeep.tcl flow/supply_upkeep.tcl \
-                     flow/place_checks.tcl flow/write_placed.tcl
-CTS_SCRIPTS       := flow/pre_cts.tcl flow/post_cts.tcl flow/clamp_nets.tcl flow/fence_upkeep.tcl flow/supply_upkeep.tcl
-ROUTE_SCRIPTS     := flow/grt_layers.tcl flow/grt_repair.tcl flow/clamp_nets.tcl flow/fence_upkeep.tcl flow/supply_upkeep.tcl
+# flow/domain.tcl holds the fence and supply procedures that every stage sources.
+UPKEEP_SCRIPTS    := flow/domain.tcl flow/fence_upkeep.tcl flow/supply_upkeep.tcl
+PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/clamp_nets.tcl $(UPKEEP_SCRIPTS) flow/place_checks.tcl flow/write_placed.tcl
+CTS_SCRIPTS       := flow/pre_cts.tcl flow/post_cts.tcl flow/clamp_nets.tcl $(UPKEEP_SCRIPTS)
+ROUTE_SCRIPTS     := flow/grt_layers.tcl flow/grt_repair.tcl flow/clamp_nets.tcl $(UPKEEP_SCRIPTS)
 LATER_SCRIPTS     := $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) flow/report_timing.tcl flow/eco.tcl flow/write_views.tcl
-FLOORPLAN_SCRIPTS := $(filter-out $(PLACE_SCRIPTS) $(LATER_SCRIPTS),$(sort $(wildcard flow/*.tcl)))
+FLOORPLAN_SCRIPTS := $(filter-out $(PLACE_SCRIPTS) $(LATER_SCRIPTS),$(sort $(wildcard flow/*.tcl))) flow/domain.tcl
 
 # Layout flow
 # Marking the copied netlist and SDC as old keeps the flow from synthesizing again.
@@ -89,7 +92,7 @@ FORCE:
 
 # Synthesis
 $(STAMPS)/synth.inputs: FORCE
-	$(call stamp_inputs,$(RTL_FILES) $(SDC_FILES) $(MACRO_LIBS) tools/synth.tcl tools/tools.mk,$(RTL_FILES))
+	$(call stamp_inputs,$(RTL_FILES) $(FLOW_SDC_FILES) $(MACRO_LIBS) tools/synth.tcl tools/tools.mk,$(RTL_FILES))
 
 $(NETLIST): $(STAMPS)/synth.inputs
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
@@ -99,7 +102,7 @@ synth: $(NETLIST)
 
 # Floorplan, scan swap, taps and grid
 $(STAMPS)/floorplan.inputs: $(NETLIST) FORCE
-	$(call stamp_inputs,$(NETLIST) $(SDC_FILES) $(MACRO_LEFS) $(MACRO_LIBS) flow/config.mk $(FLOORPLAN_SCRIPTS) tools/tools.mk)
+	$(call stamp_inputs,$(NETLIST) $(FLOW_SDC_FILES) $(MACRO_LEFS) $(MACRO_LIBS) flow/config.mk $(FLOORPLAN_SCRIPTS) tools/tools.mk)
 
 # Later stages' results stay, because placement is redone only when the
 # floorplan's content changes.
@@ -153,7 +156,7 @@ $(MACRO_GDS) &: scripts/ram_views.py
 
 # Final report, DEF, netlist and the merged GDS
 $(STAMPS)/final.inputs: $(RESULTS)/5_route.odb $(MACRO_GDS) FORCE
-	$(call stamp_inputs,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(MACRO_GDS) flow/supply_upkeep.tcl flow/late_stages.mk)
+	$(call stamp_inputs,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(MACRO_GDS) flow/domain.tcl flow/supply_upkeep.tcl flow/late_stages.mk)
 
 $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) &: $(STAMPS)/final.inputs
 	rm -f $(RESULTS)/6_*
