@@ -15,22 +15,22 @@ source [file join $constraints_dir kamakura_tsu_clocks.sdc]
 # Telemetry-off mode never shifts, so scan_en is held at 0 for every scan flop and clock gate test enable.
 set_case_analysis 0 [get_ports scan_en]
 
-# Find the clamp register
-set clamp_registers {}
-foreach register [all_registers -cells] {
-    if {[string match {*u_power_ctrl[./]clamp_q*} [get_full_name $register]]} {
-        lappend clamp_registers $register
-    }
-}
-if {[llength $clamp_registers] != 1} {
-    error "teloff: expected one clamp register u_power_ctrl/clamp_q, found [llength $clamp_registers]"
+# Find the clamp enables
+# Force-zero clamps are AND gates whose B pin takes the inverted clamp, and force-one clamps OR gates whose B pin takes
+# the clamp itself.
+set zero_enables [get_pins -quiet {u_clamp_*.g_force_zero.g_bit*.u_and/B}]
+set one_enables [get_pins -quiet {u_clamp_*.g_force_one.g_bit*.u_or/B}]
+if {[llength $zero_enables] == 0 || [llength $one_enables] == 0} {
+    error "teloff: found [llength $zero_enables] AND and [llength $one_enables] OR clamp enables"
 }
 
 # Hold the clamps on
-foreach clamp_pin [get_pins -of_objects [lindex $clamp_registers 0] -filter "direction == output"] {
-    # With the telemetry rail cut the clamp register holds 1, so every path out of u_tel ends at its clamp. Synthesis
-    # keeps each register's polarity, so an inverting output (QN on the kit's flops) is held at 0 and a true one at 1.
-    set_case_analysis [expr {[get_property $clamp_pin lib_pin_name] eq "QN" ? 0 : 1}] $clamp_pin
-}
+# With the telemetry rail cut every clamp gate is held on, so every path out of u_tel ends at its clamp. The gates'
+# enable pins are held, not the clamp register, because the register's constant would also hold u_tel in reset and
+# stop its clock gates, which leaves its scan inputs untimed. The domain is timed as in func instead.
+set_case_analysis 0 $zero_enables
+
+# Hold the force-one clamps on, for the same reason as the force-zero ones above.
+set_case_analysis 1 $one_enables
 
 source [file join $constraints_dir kamakura_tsu_interfaces.sdc]
