@@ -424,15 +424,27 @@ module kamakura_tsu_tb;
   endtask
 
   // Ingress rate over a window after the pipeline fills
+  // The window's ends are kept, because power is taken over the same window.
+  longint load_from_ns;
+  longint load_to_ns;
+
   task automatic measure_ingress(longint from_beats, longint to_beats, output int per_kcycle);
     longint start_cycle;
     longint start_beats;
     while (input_beats < from_beats) wait_cycles(1);
     start_cycle = bench_cycle;
     start_beats = input_beats;
+    load_from_ns = longint'($time);
     while (input_beats < to_beats) wait_cycles(1);
+    load_to_ns = longint'($time);
     per_kcycle = int'((input_beats - start_beats) * 1000 / (bench_cycle - start_cycle));
   endtask
+
+  // Print the load window for the power run
+  function automatic void print_load_window();
+    $display("FIGURE load_from_ns %0d", load_from_ns);
+    $display("FIGURE load_to_ns %0d", load_to_ns);
+  endfunction
 
   // APB master
   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe,
@@ -606,6 +618,7 @@ module kamakura_tsu_tb;
     send_full_load(2000);
     measure_ingress(400, 9400, rate);
     $display("FIGURE ingress_beats_per_kcycle %0d", rate);
+    print_load_window();
     if (rate != 1000) bench_error($sformatf("ingress rate %0d beats per 1000 cycles, expected 1000", rate));
     drain();
     progress($sformatf("largest first-beat latency %0d cycles", packets.max_latency));
@@ -796,6 +809,7 @@ module kamakura_tsu_tb;
     end
     measure_ingress(300, 5700, rate);
     progress($sformatf("ingress %0d beats per 1000 cycles", rate));
+    print_load_window();
     if (rate != 1000) bench_error($sformatf("140-byte stream at %0d beats per 1000 cycles, expected 1000", rate));
     drain();
     check_counters();
