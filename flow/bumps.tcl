@@ -5,7 +5,7 @@
 # columns alternate between power and ground every 20 um.
 set ::bump_pitch 40.0
 set ::bump_step [expr {$::bump_pitch / 2}]
-set ::bump_pad_radius 7.5
+set ::bump_pad_radius 7.0
 set ::bump_inset [expr {$::bump_pad_radius + 1.08}]
 # Clearance between a pad's edge and the edge of the region whose strap it sits on
 set ::bump_clearance 0.5

@@ -37,10 +37,11 @@ export LAYER_PARASITICS_FILE = $(KTSU_ROOT)/flow/set_rc.tcl
 
 # Floorplan
 # Cell area grows from synthesis to the routed layout by the scan swap, taps,
-# repair, the clock tree and the hold buffers of the flow and the ECO (layout R9
-# read 1.395 before its ECO and 1.41 after it). The outline is sized for the
-# grown area, so that the final layout reads 48%.
-export KTSU_CELL_GROWTH    = 1.40
+# repair, the clock tree and the hold buffers of the flow and the ECO (layout R15
+# read 1.357 before its ECO). The outline is sized for the grown area, so that
+# the final layout reads 48%, and its core of 174.42 um still holds five rows of
+# VDD bumps.
+export KTSU_CELL_GROWTH    = 1.37
 export CORE_UTILIZATION    = 48
 export CORE_ASPECT_RATIO   = 0.5
 export CORE_MARGIN         = 2
