@@ -15,7 +15,7 @@ TOKEN = re.compile(r"""
 """, re.VERBOSE | re.DOTALL)
 
 BUFFER_PREFIXES = ("BUF", "HB")
-INVERTER_PREFIXES = ("INV",)
+INVERTER_PREFIXES = ("INV", "CKINVDC")
 
 
 class CheckError(Exception):
