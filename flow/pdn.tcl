@@ -68,14 +68,14 @@ proc add_grid_layers {grid power x0 y0 center_x center_y bump_pitch} {
   add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
   add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 2.0
-  # Lay M8 straps of each net every 5 um
-  # M8 carries no signal. Straps at half the bump pitch left the rows just north
-  # of the telemetry region 20 um from the nearest VDD strap, and at 10 um the
-  # clock buffers in the south-east corner still dropped 2.6% on VSS.
-  set m8_pitch [expr {$step / 4}]
+  # Lay M8 straps of each net every 10 um
+  # M8 carries no signal, and straps at half the bump pitch left the rows just
+  # north of the telemetry region 20 um from the nearest VDD strap. At 5 um the
+  # grid builder left the power straps almost without vias (layout R16).
+  set m8_pitch [expr {$step / 2}]
   foreach net [list VSS $power] shift [list 0 $step] {
     add_pdn_stripe -grid $grid -layer M8 -nets $net -width $strap_width -pitch $m8_pitch \
-      -offset [lattice_offset [expr {$center_y + $shift / 8}] $y0 $m8_pitch $half]
+      -offset [lattice_offset [expr {$center_y + $shift / 4}] $y0 $m8_pitch $half]
     add_pdn_stripe -grid $grid -layer M9 -nets $net -width $strap_width -pitch $bump_pitch \
       -offset [lattice_offset [expr {$center_x + $shift}] $x0 $bump_pitch $half]
   }
