@@ -310,10 +310,18 @@ module tsu_csum (
     end
   end
 
+  // The enables are reset, because the accumulator takes one of them in every idle cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early3_enable <= 1'b0;
+    end else if (advance & early2_valid) begin
+      early3_enable <= strip_now & ~early2_short;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance & early2_valid) begin
       early3_only <= ~early2_main;
-      early3_enable <= strip_now & ~early2_short;
       early3_total <= 32'(early2_q[0]) + 32'(early2_q[1]);
       early3_udp_zero <= early2_udp_zero;
       early3_ip_length <= early2_ip_length;
@@ -417,9 +425,16 @@ module tsu_csum (
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main3_enable <= 1'b0;
+    end else if (advance & main2_valid) begin
+      main3_enable <= strip_now & ~short_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (advance & main2_valid) begin
       main3_sum <= main2_q[0] + main2_q[1];
-      main3_enable <= strip_now & ~short_now;
     end
   end
 
