@@ -42,6 +42,9 @@ export LAYER_PARASITICS_FILE = $(KTSU_ROOT)/flow/set_rc.tcl
 # the final layout reads 48%, and its core of 174.42 um still holds five rows of
 # VDD bumps.
 export KTSU_CELL_GROWTH    = 1.37
+# The outline that this growth gave at RTL freeze (layout R17): a die of
+# 353.160 x 176.580 um. It stays fixed for later RTL changes.
+export KTSU_CORE_HEIGHT    = 174.420
 export CORE_UTILIZATION    = 48
 export CORE_ASPECT_RATIO   = 0.5
 export CORE_MARGIN         = 2

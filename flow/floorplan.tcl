@@ -161,6 +161,13 @@ set row_pair [expr {2 * $row_height}]
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set die_height [expr {(6.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_target)) / 4.0}]
 set core_height [format %.3f [expr {$row_pair * round(($die_height - 2 * $margin) / $row_pair)}]]
+# From RTL freeze the outline is fixed, so that a small change of cell area
+# cannot move the core by a row pair and the bump rows with it.
+if {[info exists ::env(KTSU_CORE_HEIGHT)] && $::env(KTSU_CORE_HEIGHT) ne ""} {
+  puts [format "floorplan: core height fixed at %.3f um (%.3f um from the cell area)" \
+    $::env(KTSU_CORE_HEIGHT) $core_height]
+  set core_height [format %.3f $::env(KTSU_CORE_HEIGHT)]
+}
 set die_height [format %.3f [expr {$core_height + 2 * $margin}]]
 set die_width [format %.3f [expr {2 * $die_height}]]
 set core_width [format %.3f [expr {$die_width - 2 * $margin}]]
