@@ -331,12 +331,13 @@ SIM_ARGS      := --platform $(PLATFORM_DIR) --views views --sim $(GATE_SIM)
 PYTHON        ?= python3
 PYTHON_EXE    ?= python3
 
-.PHONY: own-checks check-scan-shift check-reset-x check-teloff-x check-tel-clamps check-slvt-share check-outline \
-  check-drop check-drop-case
+.PHONY: own-checks check-scan-shift check-reset-x check-teloff-x check-teloff-rail check-teloff-rail-case \
+  check-tel-clamps check-slvt-share check-outline check-drop check-drop-case
 
 SIGNOFF_REPORT ?= $(SIGNOFF_FULL)/report.json
 
-own-checks: check-tel-clamps check-slvt-share check-outline check-scan-shift check-reset-x check-teloff-x
+own-checks: check-tel-clamps check-slvt-share check-outline check-scan-shift check-reset-x check-teloff-x \
+  check-teloff-rail
 
 check-scan-shift:
 	$(PYTHON) scripts/check_scan_shift.py $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_LEFS) $(SIM_ARGS) \
@@ -349,6 +350,18 @@ check-reset-x:
 check-teloff-x:
 	$(PYTHON) scripts/check_four_state.py teloff $(CHECK_NETLIST) $(CHECK_LEFS) $(SIM_ARGS) \
 	  $(if $(CHECK_DEF),--def $(CHECK_DEF)) --out $(CHECK_DIR)/teloff_x
+
+check-teloff-rail:
+	$(PYTHON) scripts/check_four_state.py teloff-rail $(CHECK_NETLIST) $(CHECK_LEFS) $(SIM_ARGS) \
+	  $(if $(CHECK_DEF),--def $(CHECK_DEF)) --out $(CHECK_DIR)/teloff_rail
+
+# Show the rail comparison failing on a main-rail flop fed from the domain without a clamp
+check-teloff-rail-case:
+	if $(PYTHON) scripts/check_four_state.py teloff-rail tests/cases/small_leak.v $(CHECK_LEFS) $(SIM_ARGS) \
+	  --out $(CHECK_DIR)/teloff_rail_case; then \
+	  echo "check-teloff-rail-case: the leak passed"; exit 1; \
+	fi
+	@echo "check-teloff-rail-case: the leak failed, as it must"
 
 check-tel-clamps:
 	$(PYTHON) scripts/check_tel_clamps.py $(CHECK_NETLIST) $(CHECK_LEFS) \

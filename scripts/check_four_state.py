@@ -14,13 +14,25 @@ between them. Output frames must match the reference model, rec_tvalid,
 rec_tdata and pwr_tel_idle must stay 0, and no main-rail flop or output that
 was once known may become unknown.
 
+teloff-rail: the teloff bench runs twice on the same stimulus, once with the
+domain forced to X (rail off) and once with the domain simulated from its own
+reset (reference), both with the clamp pin high. The rail-off run must give no
+error of the teloff run but for main-rail flops going unknown, and in every
+sampled cycle each main-rail flop and output must hold in the rail-off run what
+it holds in the reference run, or be unknown in both. Unknowns that the main
+rail makes itself (registers without reset, memory words not yet written) are
+then left out, and only what the rail reaches counts.
+
 Bad input, seen to fail in both runs: tests/cases/small_bad.v, whose rec_tvalid
 comes unclamped from a telemetry flop that holds X and whose scan_out[0] comes
 from a flop with no reset (make check-reset-x CHECK_NETLIST=tests/cases/small_bad.v,
 make check-teloff-x CHECK_NETLIST=tests/cases/small_bad.v CHECK_DEF=).
+Bad input of teloff-rail: tests/cases/small_leak.v, whose main-rail flop takes
+a telemetry flop's output without a clamp (make check-teloff-rail-case).
 """
 
 import argparse
+import concurrent.futures
 import sys
 from pathlib import Path
 
@@ -42,7 +54,7 @@ def sv_name(name):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("run", choices=["reset", "teloff"])
+    parser.add_argument("run", choices=["reset", "teloff", "teloff-rail"])
     parser.add_argument("netlist")
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--platform", required=True)
@@ -52,7 +64,7 @@ def main():
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--seconds", type=int, default=1200)
     args = parser.parse_args()
-    check = "reset x" if args.run == "reset" else "teloff x"
+    check = {"reset": "reset x", "teloff": "teloff x", "teloff-rail": "teloff rail"}[args.run]
 
     need_file(check, args.netlist)
     for lef in args.lefs:
@@ -73,7 +85,12 @@ def main():
     (out / "gate_ports.svh").write_text(f"localparam int SCAN_WIDTH = {width};\n")
     files = []
 
-    if args.run == "teloff":
+    (out / "trace.svh").write_text('localparam string TRACE_PATH = "";\n')
+    outputs_traced = ["s_axis_tready", "m_axis_tvalid", "m_axis_tlast", "m_axis_tkeep", "m_axis_tdata", "rec_tvalid",
+                      "rec_tlast", "rec_tdata", "apb_pready", "apb_pslverr", "apb_prdata", "pwr_tel_idle", "stat_out",
+                      "scan_out"]
+
+    if args.run in ("teloff", "teloff-rail"):
         # Collect the domain
         domain = {name for name in netlist.cells if name.startswith(DOMAIN_PREFIX)}
         if args.def_file:
@@ -118,12 +135,109 @@ def main():
     netlist_copy = out / "netlist.v"
     kit_copy(args.netlist, netlist_copy)
     bench = BENCH / ("reset_x_tb.sv" if args.run == "reset" else "teloff_x_tb.sv")
+    if args.run == "teloff-rail":
+        rail_compare(check, args, out, files + [bench, netlist_copy] + models, flops, outputs_traced)
+        return
     results = gate_sim.run(check, args.sim, files + [bench, netlist_copy] + models, out / "sim.log",
                            args.seconds, [f"+incdir+{out}", f"+incdir+{BENCH}"])
     final = [line for line in results if line.startswith("RESULT ")][0]
     if not final.startswith("RESULT PASS"):
         fail(check, final[len("RESULT FAIL "):] if final.startswith("RESULT FAIL ") else final)
     print(f"{check}: PASS {final[len('RESULT PASS '):]}")
+
+
+def rail_compare(check, args, out, files, flops, outputs_traced):
+    """Run the teloff bench with the rail off and on, and compare the traces."""
+    runs = {}
+    for name in ("off", "on"):
+        folder = out / f"rail_{name}"
+        folder.mkdir(parents=True, exist_ok=True)
+        for include in ("gate_ports.svh", "main_flops.svh"):
+            (folder / include).write_text((out / include).read_text())
+        if name == "off":
+            (folder / "domain_off.svh").write_text((out / "domain_off.svh").read_text())
+        else:
+            (folder / "domain_off.svh").write_text(
+                "// Reference run: the domain is simulated from its own reset, nothing is forced\n"
+                "function automatic bit domain_unknown();\n  return 1'b1;\nendfunction\n")
+        trace = folder / "trace.txt"
+        if trace.exists():
+            trace.unlink()
+        (folder / "trace.svh").write_text(f'localparam string TRACE_PATH = "{trace}";\n')
+        runs[name] = (folder, trace)
+    print(f"{check}: simulating the rail off and the reference with the rail on", flush=True)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        futures = {name: pool.submit(gate_sim.run, f"{check} ({name})", args.sim, files, folder / "sim.log",
+                                     args.seconds, [f"+incdir+{folder}", f"+incdir+{BENCH}"])
+                   for name, (folder, _) in runs.items()}
+        results = {name: future.result() for name, future in futures.items()}
+
+    # The rail-off run must meet every rule of the teloff run but the flop watch
+    final = [line for line in results["off"] if line.startswith("RESULT ")][0]
+    off_errors = None
+    if final.startswith("RESULT PASS"):
+        off_errors = 0
+    elif final.startswith("RESULT FAIL ") and " errors, " in final:
+        try:
+            off_errors = int(final[len("RESULT FAIL "):].split(" errors, ")[0])
+        except ValueError:
+            off_errors = None
+    if off_errors is None:
+        fail(check, f"cannot read the rail-off run's result: {final}")
+
+    # Compare the traces sample by sample
+    width = len(flops)
+    names = list(flops)
+    lines = {}
+    for name, (_, trace) in runs.items():
+        if not trace.is_file():
+            fail(check, f"the {name} run wrote no trace {trace}")
+        lines[name] = trace.read_text().splitlines()
+        if not lines[name]:
+            fail(check, f"the {name} run's trace is empty")
+    if len(lines["off"]) != len(lines["on"]):
+        fail(check, f"the traces differ in length: {len(lines['off'])} samples off, {len(lines['on'])} on")
+    leaks = {}
+    first = None
+    for number, (line_off, line_on) in enumerate(zip(lines["off"], lines["on"]), 1):
+        fields_off, fields_on = line_off.split(), line_on.split()
+        if len(fields_off) != 2 + len(outputs_traced) or len(fields_on) != len(fields_off):
+            fail(check, f"unparsed trace line {number}")
+        if fields_off[0] != fields_on[0]:
+            fail(check, f"trace line {number} samples cycle {fields_off[0]} off and {fields_on[0]} on")
+        if len(fields_off[1]) != width or len(fields_on[1]) != width:
+            fail(check, f"trace line {number} holds {len(fields_off[1])} flops, {width} expected")
+        pairs = [(names[i], fields_off[1][i], fields_on[1][i]) for i in range(width)]
+        for index, output in enumerate(outputs_traced):
+            value_off, value_on = fields_off[2 + index], fields_on[2 + index]
+            if len(value_off) != len(value_on):
+                fail(check, f"trace line {number}: {output} has {len(value_off)} bits off, {len(value_on)} on")
+            pairs += [(f"{output}[{len(value_off) - 1 - bit}]", value_off[bit], value_on[bit])
+                      for bit in range(len(value_off))]
+        for signal, value_off, value_on in pairs:
+            if value_off == value_on or (value_off in "xz" and value_on in "xz"):
+                continue
+            if signal not in leaks:
+                leaks[signal] = (fields_off[0], value_off, value_on)
+                if first is None:
+                    first = signal
+    samples = len(lines["off"])
+    print(f"{check}: PROGRESS {samples} samples of {width} main-rail flops and {len(outputs_traced)} outputs compared",
+          flush=True)
+    for signal in sorted(leaks, key=lambda name: int(leaks[name][0]))[:20]:
+        cycle, value_off, value_on = leaks[signal]
+        print(f"{check}: ERROR cycle {cycle}: {signal} is {value_off} with the rail off, {value_on} with it on",
+              flush=True)
+    reasons = []
+    if off_errors:
+        reasons.append(f"{off_errors} errors in the rail-off run")
+    if leaks:
+        reasons.append(f"{len(leaks)} main-rail flops and output bits differ from the reference")
+    if reasons:
+        fail(check, ", ".join(reasons))
+    final_on = [line for line in results["on"] if line.startswith("RESULT ")][0]
+    print(f"{check}: PASS {samples} samples, no main-rail flop or output differs from the reference run; "
+          f"rail off: {final[len('RESULT '):]}; rail on: {final_on[len('RESULT '):]}")
 
 
 if __name__ == "__main__":

@@ -78,6 +78,7 @@ step check-floorplan-case make check-floorplan-case
 step bump-sources make check-bump-sources
 step bump-sources-case make check-bump-sources-case
 step drop-case make check-drop-case
+step teloff-rail-case make check-teloff-rail-case CHECK_DIR=build/checks/bad
 
 # Equivalence of the placed netlist with the RTL
 step equivalence make eq

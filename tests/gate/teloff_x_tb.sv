@@ -9,6 +9,7 @@ module tb;
   `include "gate_dut.svh"
   `include "domain_off.svh"
   `include "main_flops.svh"
+  `include "trace.svh"
 
   localparam int FRAMES_PER_HALF = 24;
   localparam int DRAIN_CYCLES = 2000;
@@ -33,6 +34,7 @@ module tb;
   int flop_lost = 0;
   bit flop_known[MAIN_FLOPS];
   logic [SCAN_WIDTH-1:0] scan_known = '0;
+  int trace_fd = 0;
 
   always #0.5 clk = ~clk;
   always #5 pclk = ~pclk;
@@ -43,6 +45,7 @@ module tb;
   endfunction
 
   function automatic void check_flop(int index, logic value);
+    if (trace_fd != 0) $fwrite(trace_fd, "%b", value);
     if (!$isunknown(value)) begin
       flop_known[index] = 1;
     end else if (flop_known[index]) begin
@@ -158,7 +161,15 @@ module tb;
         error($sformatf("scan_out[%0d] went unknown", chain));
       end
     end
-    if (cycle % 4 == 0) check_main_flops();
+    if (cycle % 4 == 0) begin
+      // A trace line: the cycle, each main-rail flop's QN in the order of main_flops.svh, then the outputs
+      if (trace_fd != 0) $fwrite(trace_fd, "%0d ", cycle);
+      check_main_flops();
+      if (trace_fd != 0)
+        $fwrite(trace_fd, " %b %b %b %b %b %b %b %b %b %b %b %b %b %b\n", s_axis_tready, m_axis_tvalid, m_axis_tlast,
+                m_axis_tkeep, m_axis_tdata, rec_tvalid, rec_tlast, rec_tdata, apb_pready, apb_pslverr, apb_prdata,
+                pwr_tel_idle, stat_out, scan_out);
+    end
   endfunction
 
   always @(negedge clk) begin
@@ -186,6 +197,10 @@ module tb;
   endtask
 
   initial begin
+    if (TRACE_PATH != "") begin
+      trace_fd = $fopen(TRACE_PATH, "w");
+      if (trace_fd == 0) error($sformatf("cannot open the trace %s", TRACE_PATH));
+    end
     generator = new(64'd2718);
     model = new();
     settings = new();
@@ -223,6 +238,7 @@ module tb;
                decap_out, pass_out, cycle);
     else
       $display("RESULT FAIL %0d errors, %0d main-rail flops went unknown", errors, flop_lost);
+    if (trace_fd != 0) $fclose(trace_fd);
     $finish;
   end
 
