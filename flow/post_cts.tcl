@@ -11,6 +11,7 @@ proc in_tel {inst group} {
   expr {[$inst getGroup] eq $group || [string match u_tel.* [$inst getName]]}
 }
 
+set memory_leaves [dict create]
 foreach entry $::memory_clock_pins {
   lassign $entry iterm net_name flops
   set memory [$iterm getInst]
@@ -40,7 +41,36 @@ foreach entry $::memory_clock_pins {
     set net [lindex $best 1]
   }
   $iterm connect $net
+  dict set memory_leaves [$net getName] $net
   puts "post cts: [$memory getName]/[[$iterm getMTerm] getName] on [$net getName]"
+}
+
+# Drive each leaf that took memory clock pins with the strongest tree buffer
+# A memory clock pin loads several times a flop's. On layout R18 both record
+# memories' four clock pins hung on one BUFx4 leaf that reached 55 um, and
+# three sinks saw 86 ps of clock slew at the typical corner, where 60 is the
+# limit. The buffer keeps its flavour, and detailed placement below makes room.
+set strong_leaf BUFx16f_ASAP7_75t
+foreach net_name [dict keys $memory_leaves] {
+  set net [dict get $memory_leaves $net_name]
+  foreach leaf_iterm [$net getITerms] {
+    if {![$leaf_iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$leaf_iterm getInst]
+    set master_name [[$driver getMaster] getName]
+    if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_([RLS]+L?)$} $master_name -> flavour]} {
+      error "post cts: $net_name is driven by [$driver getName] ($master_name), not a tree buffer"
+    }
+    set strong [[ord::get_db] findMaster ${strong_leaf}_$flavour]
+    if {$strong eq "NULL"} {
+      error "post cts: no master ${strong_leaf}_$flavour"
+    }
+    if {$master_name ne [$strong getName]} {
+      $driver swapMaster $strong
+      puts "post cts: [$driver getName] on $net_name from $master_name to [$strong getName]"
+    }
+  }
 }
 
 # Read the constraints again with the tree built
