@@ -164,8 +164,12 @@ Power grid, bumps and drop
 ==========================
 
 The block has its own grid on M8 and M9 and its own bumps on M9, at a 40 um
-pitch for each net. Over the telemetry region the straps and bumps are
-``VDD_TEL`` and ``VSS``, and elsewhere ``VDD`` and ``VSS``. Feed every bump.
+pitch for each net, with pads of 7 um radius. Over the telemetry region the
+straps and bumps are ``VDD_TEL`` and ``VSS``, and elsewhere ``VDD`` and
+``VSS``. Layout R18 has 35 ``VDD``, 10 ``VDD_TEL`` and 32 ``VSS`` bumps, and the
+lowest row of ``VDD`` bumps stands 8.08 um from the south edge, over the main-rail
+strip below the telemetry region. Feed every bump. The sites are listed as the
+feed points under ``[power]`` in ``signoff/kamakura_tsu.toml``.
 The block uses M1 to M7 for signals and M8 and M9 for its grid, so the chip
 routes nothing over it.
 

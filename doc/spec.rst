@@ -833,9 +833,10 @@ side further east, the telemetry region lies in the south of the read side,
 and the egress band runs the full height of the east side. The statistics bus
 crosses the beat-buffer columns from south to north.
 
-The floorplan script derives every size from the netlist. The figures below
-are those of the placed run with three lanes, and the final figures are set
-at RTL freeze.
+The floorplan script derives every size from the netlist, but for the core
+height, which is fixed at 174.420 um from RTL freeze (layout R17), so that a
+small change of cell area cannot move the core by a row pair and the bump rows
+with it. The floorplan prints the derived height beside the fixed one.
 
 Outline
 -------
@@ -848,10 +849,11 @@ memories and m the core margin, the die height h solves::
 
 The core height is then rounded to an even number of rows, so that both core
 edges lie on a ``VSS`` rail, and the die width is set to exactly twice the die
-height. In the placed run A was the area of the synthesized netlist, and scan
-insertion and repair then raised the utilization from 47.9% to 53.1%. At RTL
-freeze the outline is resized from the final cell area, with that growth, so
-that the final layout reads 48%.
+height. A is the area of the memories and of the synthesized cells grown by
+1.37, the growth from synthesis to the routed layout after its ECO round (scan
+flops, taps, repair, the clock tree and hold buffers), so that the final
+layout reads 48%. The core must also be at least 174 um tall, so that it holds
+five rows of bumps (see Power grid).
 
 The margin is 1.08 um (four rows) on every side. There is no core ring,
 because the M8 and M9 mesh is fed from bumps over the whole block, and a ring
@@ -863,28 +865,25 @@ on M5 and M6 would compete with the pin layers at the edges.
 
    * - Quantity
      - Plan estimate
-     - Placed run, three lanes
-   * - Standard cells
+     - Layout R19
+   * - Standard cells, synthesized
      - about 48,000 cells, 6,700 um2
-     - 80,809 cells, 13,338.9 um2
+     - 81,883 cells, 13,424.6 um2
+   * - Standard cells, final
+     -
+     - 113,516 cells, 18,068.1 um2 (growth 1.35)
    * - Memories, 8 x 256x64 (42.0 x 21.7 um) and 2 x 256x128 (42.0 x 43.5 um)
      - 10,945.2 um2
      - 10,945.2 um2
-   * - Core area needed at 48%
-     - 36,761 um2
-     - 50,591.9 um2
    * - Die
      - about 274 x 137 um
-     - 321.840 x 160.920 um
+     - 353.160 x 176.580 um (62,361.0 um2)
    * - Core
      - about 272 x 135 um
-     - 319.680 x 158.760 um (588 rows of 0.27 um)
-   * - Utilization at the outline
+     - 351.000 x 174.420 um (646 rows of 0.27 um)
+   * - Utilization of the final layout
      - 48%
-     - 47.9%
-   * - Utilization after scan and repair
-     -
-     - 53.1%
+     - 47.39% (the own check's tolerance is 47.5% to 48.5%)
 
 Regions
 -------
@@ -900,32 +899,35 @@ without rows or at least 14 um of rows plus the 2.16 um halo.
    :widths: 22 38 40
 
    * - Region
-     - Box, placed run (x, y in um)
+     - Box, layouts R16 to R19 (x, y in um)
      - Contents
    * - Ingress band
-     - 1.080 to 23.328, full height
+     - 1.080 to 28.512, full height
      - ``u_ingress`` and the beat buffer's logic
    * - Beat buffer
-     - 23.328 to 111.984, 36.720 to 123.652
+     - 28.512 to 117.168, 43.200 to 130.708
      - eight ``tsu_ram2p_256x64``, two columns of four
    * - ``STAT_IN`` fence
-     - 23.328 to 111.984, 23.760 to 34.560
+     - 28.512 to 117.168, 30.240 to 41.040
      - first statistics stage
    * - ``STAT_OUT`` fence
-     - 23.328 to 111.984, 125.820 to 136.620
+     - 28.512 to 117.168, 133.380 to 144.180
      - second statistics stage
    * - ``PD_TEL`` fence
-     - 129.600 to 305.424, 8.640 to 80.460
+     - 134.784 to 336.960, 17.280 to 95.580
      - ``u_tel`` and both ``tsu_ram2p_256x128``
+   * - Record strip
+     - 134.784 to 336.960, 1.080 to 16.200
+     - the lowest row of ``VDD`` bumps, the tree's buffers for the record port
    * - ``REC_STRIP`` fence
-     - 129.600 to 305.424, 1.080 to 7.560
+     - 134.784 to 336.960, 1.080 to 6.480
      - ``u_rec_port`` and the record clamps
    * - ``CLAMP_NORTH`` fence
-     - 129.600 to 305.424, 81.540 to 86.940
+     - 134.784 to 336.960, 96.660 to 102.060
      - clamps of the register bus, idle and scan outputs
    * - Egress band
-     - 306.504 to 320.760, full height
-     - ``u_egress``
+     - 338.040 to 352.080, full height
+     - ``u_egress`` and a column of ``VDD`` bumps
 
 Slice k of the beat buffer is placed in memory row k / 2, in the west column
 for even k and in the east column for odd k, so that each memory row holds 128
@@ -943,7 +945,11 @@ runs straight down into ``REC_STRIP`` and the record pins below. The write
 ports face the domain's rows on either side.
 
 ``PD_TEL`` is an exclusive fence and a voltage domain, and its rows are cut
-1.08 um clear of the main rows on every side. ``REC_STRIP``, ``CLAMP_NORTH``,
+1.08 um clear of the main rows on every side. The record strip below it is as
+tall as the lowest row of ``VDD`` bumps needs, but only its lower 5.4 um are
+fenced. With the whole strip fenced, the tree builder's legalizer pushed
+every clock buffer of the record port to the strip's ends, 90 um from its
+flops (layout R14). ``REC_STRIP``, ``CLAMP_NORTH``,
 ``STAT_IN`` and ``STAT_OUT`` are exclusive fences on the main rail, so every
 clamp sits in main-rail rows just outside ``PD_TEL`` on the side where its
 output leaves. The statistics fences keep
@@ -1052,8 +1058,8 @@ rest of the core. M8 and M9 carry only the grid.
    * - M8
      - horizontal
      - 1.6
-     - 20
-     - power and ground alternate every 10 um
+     - 10
+     - power and ground alternate every 5 um
    * - M9
      - vertical
      - 1.6
@@ -1064,14 +1070,21 @@ The vias between M6 and M7 use a cut pitch of 0.078 um, and those between M8
 and M9 a cut pitch of 0.114 um, because the default via arrays break the cut
 spacing of the rule deck there.
 
-Bumps sit on M9 at a 40 um pitch for each net. The ground lattice is centred
-on ``PD_TEL``, and the power lattice is offset from it by 20 um in both
+Bumps sit on M9 at a 40 um pitch for each net, with pads of 7 um radius. The
+power lattice is anchored to the die's south-east corner, with its lowest row
+and its easternmost column one pad radius and one core margin (8.08 um) inside
+the die edge, and the ground lattice is offset from it by 20 um in both
 directions, so the M9 columns alternate between power and ground every 20 um.
-A power site whose 8 um pad radius lies wholly inside ``PD_TEL`` is a
-``VDD_TEL`` bump, one wholly outside is a ``VDD`` bump, and one across the
-fence edge is left out. The placed run's outline gives 20 ``VDD``, 8
-``VDD_TEL`` and 24 ``VSS`` bumps, each on a strap of its own net over the
-whole pad.
+A power site whose pad lies wholly inside ``PD_TEL`` is a ``VDD_TEL`` bump, one
+wholly outside is a ``VDD`` bump, and one across the fence edge is left out.
+The floorplan keeps ``PD_TEL`` 0.5 um clear of the easternmost column and the
+record strip tall enough for the lowest row, so that both get ``VDD`` bumps of
+their own, because the domain's M8 and M9 straps cannot feed them, and it
+fails when the core is too short for a row of bumps near its north edge.
+Layout R18 has 35 ``VDD``, 10 ``VDD_TEL`` and 32 ``VSS`` bumps, each on a strap
+of its own net over the whole pad. The grid step prints every site, and
+``make bump-sources`` writes them into the sign-off configuration as five feed
+points a bump across its pad.
 
 ``VSS`` is one net in metal. Each ``VSS`` strap on M8 and M9 that stops at the
 fence is continued into its twin on the other side. Every cell inside
@@ -1086,8 +1099,13 @@ full-load power. Static drop is proportional to current, so at full load the
 limit is 3% / 1.25 = 2.4% of the supply, which is 16.8 mV at the typical
 corner's 0.7 V. Sign-off checks 2.4% on each rail with the power of the
 full-load workload. Memory power for the drop is taken as 3 mW for each 256x64
-and 5 mW for each 256x128 memory, as estimates. The drop is also estimated on
-the 140-byte stream, which moves more frames a cycle, as a cross-check.
+and 5 mW for each 256x128 memory, as estimates. Power is taken over the window
+in which the workload run measures the input rate, which it prints as
+``FIGURE load_from_ns`` and ``FIGURE load_to_ns``, so that reset and drain do not
+dilute full load. The drop is also estimated on the 140-byte stream of the
+overload run, over its own window, as a cross-check::
+
+   signoff run signoff/kamakura_tsu.toml --only power,ir -D power_test=overload
 
 Sign-off targets
 ================
@@ -1152,10 +1170,11 @@ the estimate.
 Figures set at RTL freeze
 =========================
 
-These figures come only from runs. The RTL is frozen at commit 2da5543. The
-final column gives that RTL's synthesis and layout R7 (routed from the RTL before its
-last change, whose registers it keeps under older names), and the placed
-run with three lanes is shown for orientation.
+These figures come only from runs. The RTL is frozen at commit 2da5543, and
+has changed once since, at commit e125d5a, where two enables of the checksum
+unit gained a reset because the four-state run after reset found
+``scan_out[11]`` unknown. The final column gives that RTL's synthesis and
+layout R18, and the placed run with three lanes is shown for orientation.
 
 .. list-table::
    :header-rows: 1
@@ -1166,18 +1185,18 @@ run with three lanes is shown for orientation.
      - Final
    * - Synthesized cell count
      - 80,809 (estimate about 48,000)
-     - 81,791, with 25,293 registers
+     - 81,883, with 25,293 registers
    * - ``TEL_LANES``
      - 3
      - 3
    * - Die and core outline
      - 321.840 x 160.920 um die, 47.9% at the outline, 53.1% placed
-     - 351.000 x 175.500 um die, core 348.840 x 173.340 um (61,600.5 um2
-       of die), sized with a cell growth of 1.35; R7 reads 48.7% routed and
-       49.55% after its ECO
+     - 353.160 x 176.580 um die, core 351.000 x 174.420 um (62,361.0 um2
+       of die), sized with a cell growth of 1.37 and fixed from R17; R19
+       reads 47.39% after its ECO
    * - Bumps of each net
      - 20 ``VDD``, 8 ``VDD_TEL``, 24 ``VSS``
-     - 24 ``VDD``, 8 ``VDD_TEL``, 24 ``VSS``
+     - 35 ``VDD``, 10 ``VDD_TEL``, 32 ``VSS``, pads of 7 um radius
    * - Flops in each scan chain
      - about 760 main, about 930 ``PD_TEL``, 66 ``pclk``
      - 25 x 760 main, 6 x 931 ``PD_TEL``, 66 ``pclk`` (24,648 in all)
