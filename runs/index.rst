@@ -69,3 +69,83 @@ otherwise. Area is the standard-cell and memory area of the synthesized netlist.
      - 0 router markers, DRC pass
      - 24,372
      - ``r6-frozen-rtl-signoff.rst``
+   * - 6 (R9)
+     - frozen RTL
+     - routed GDS, timing and drop runs
+     - +19.0 (sign-off, SS)
+     - 0
+     - -2.9 (sign-off, FF)
+     - not read
+     - 0 router markers
+     - 24,372
+     - ``r7-bumps-strip-and-closure.rst``
+   * - 7 (R10)
+     - frozen RTL
+     - routed GDS, drop run
+     - +39.1 (global route)
+     - 0
+     - +7.5 (global route)
+     - not read
+     - 0 router markers
+     - 24,372
+     - ``r7-bumps-strip-and-closure.rst``
+   * - 8 (R12)
+     - frozen RTL
+     - routed GDS, timing run
+     - +50.0 (sign-off, SS)
+     - 0
+     - -43.6 (sign-off, SS)
+     - not read
+     - 0 router markers
+     - 24,372
+     - ``r7-bumps-strip-and-closure.rst``
+   * - 9 (R14)
+     - frozen RTL
+     - routed GDS, ECO (abandoned)
+     - -0.8 (ECO, sign-off parasitics)
+     - -0.8
+     - +1.0 (ECO, sign-off parasitics)
+     - not read
+     - 0 router markers
+     - 24,372
+     - ``r7-bumps-strip-and-closure.rst``
+   * - 10 (R15)
+     - frozen RTL
+     - routed GDS
+     - +33.7 (global route)
+     - 0
+     - +8.4 (global route)
+     - not read
+     - 0 router markers
+     - 24,372
+     - ``r7-bumps-strip-and-closure.rst``
+   * - 11 (R16)
+     - frozen RTL
+     - routed GDS, whole sign-off run (report lost with the machine)
+     - +66.6 (ECO, sign-off parasitics)
+     - 0
+     - -2.1 (ECO, sign-off parasitics)
+     - not read
+     - 0 router markers, DRC pass
+     - 24,372
+     - ``r7-bumps-strip-and-closure.rst``
+   * - 12 (R17)
+     - frozen RTL
+     - routed GDS, whole sign-off run: SIGNOFF PASS
+     - +51.1 (sign-off, SS)
+     - 0
+     - +9.8 (sign-off, FF)
+     - not read
+     - 0 router markers, DRC pass
+     - 24,372
+     - ``r8-whole-runs-r17-r19.rst``
+   * - 13 (R18)
+     - checksum enables reset (e125d5a)
+     - routed GDS, whole sign-off run: FAIL clocks (slew)
+     - +52.7 (sign-off, SS)
+     - 0
+     - +7.7 (sign-off, FF)
+     - not read
+     - 0 router markers, DRC pass
+     - 24,370
+     - ``r8-whole-runs-r17-r19.rst``
