@@ -149,3 +149,13 @@ otherwise. Area is the standard-cell and memory area of the synthesized netlist.
      - 0 router markers, DRC pass
      - 24,370
      - ``r8-whole-runs-r17-r19.rst``
+   * - 14 (R19)
+     - checksum enables reset (e125d5a)
+     - routed GDS, whole sign-off run: SIGNOFF PASS
+     - +85.0 (sign-off, SS)
+     - 0
+     - +6.7 (sign-off, FF)
+     - not read
+     - 0 router markers, DRC pass
+     - 24,370
+     - ``r8-whole-runs-r17-r19.rst``
