@@ -21,6 +21,9 @@ SYNTH_LEAK_PRICE := 0.04
 ORFS_TOOL_VARS := OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS)
 LAYOUT_RUN     := $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS)
 
+# Timing settings that the hand-off models are written with
+VIEW_TIMING_SETUP := tools/view_timing.tcl
+
 # Router log lines of the run figures
 LOG_FIGURES := tools/log_figures.txt
 
