@@ -220,14 +220,15 @@ VIEW_LAYOUT    := $(abspath $(FINAL_DEF) $(wildcard $(ECO_DIR)/done))
 $(abspath $(FINAL_DEF)):
 	@echo "views: no final layout $(FINAL_DEF), run make final (and make eco) first"; exit 1
 
-$(VIEW_SESSION) &: $(VIEW_LAYOUT) $(SDC_FILES) flow/write_views.tcl
+$(VIEW_SESSION) &: $(VIEW_LAYOUT) $(SDC_FILES) flow/write_views.tcl $(VIEW_TIMING_SETUP)
 	@test -s $(HANDOFF_ODB) || { echo "views: no final database $(HANDOFF_ODB)"; exit 1; }
 	@test -s $(PDN_LOG) || { echo "views: no grid log $(PDN_LOG) with the bump sites"; exit 1; }
 	rm -f $(VIEW_SESSION) && mkdir -p $(VIEW_DIR)
 	for corner in $(VIEW_CORNERS); do \
 	  libs="$(SYNTH_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
 	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_ODB=$(HANDOFF_ODB) VIEW_DIR=$(VIEW_DIR) VIEW_BUMP_LOG=$(PDN_LOG) \
-	  VIEW_SDC=constraints/kamakura_tsu_func.sdc KTSU_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_SDC=constraints/kamakura_tsu_func.sdc VIEW_TIMING_SETUP=$(VIEW_TIMING_SETUP) KTSU_ROOT=$(CURDIR) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(LAYOUT_RUN) flow/write_views.tcl 2>&1 | tee $(VIEW_DIR)/$$corner.log; \
 	done
 	for mode in $(VIEW_MODES); do \
@@ -563,7 +564,7 @@ check-views-abstract-case:
 check-views-model-case:
 	mkdir -p $(CHECK_DIR)/views_model_case
 	VIEW_LIBS="$(SYNTH_LIBS)" VIEW_ODB=$(HANDOFF_ODB) VIEW_SDC=constraints/kamakura_tsu_func.sdc \
-	VIEW_MODEL=$(CHECK_DIR)/views_model_case/kamakura_tsu_slow.lib KTSU_ROOT=$(CURDIR) \
+	VIEW_MODEL=$(CHECK_DIR)/views_model_case/kamakura_tsu_slow.lib VIEW_TIMING_SETUP=$(VIEW_TIMING_SETUP) KTSU_ROOT=$(CURDIR) \
 	  $(LAYOUT_RUN) tests/cases/views_model_no_parasitics.tcl
 	if $(MAKE) --no-print-directory check-views-model CHECK_CORNERS=slow CHECK_DIR=$(CHECK_DIR)/views_model_case \
 	  CHECK_MODEL=$(CHECK_DIR)/views_model_case/kamakura_tsu_slow.lib; then \

@@ -41,6 +41,8 @@ write_spef $view_dir/kamakura_tsu_$corner.spef
 read_spef $view_dir/kamakura_tsu_$corner.spef
 
 # Write the timing model
+# The timer is first set to time gates as sign-off does (VIEW_TIMING_SETUP).
+source $::env(VIEW_TIMING_SETUP)
 write_timing_model -library_name kamakura_tsu_$corner $view_dir/kamakura_tsu_$corner.lib
 puts "views: $corner Liberty and SPEF written"
 if {$corner ne "slow"} {
