@@ -130,6 +130,7 @@ module kamakura_tsu_tb;
   bit [1:0] clamp_history;
   int stat_edges;
   bit [271:0] stat_history[2];
+  bit keep_misshaped;
 
   tsu_frame_item source_pending[$];
   tsu_frame_item source_item;
@@ -187,6 +188,7 @@ module kamakura_tsu_tb;
     bench_cycle++;
     check_stat_bus();
     check_reset_outputs();
+    check_output_keep();
     if (!rst_n) begin
       core_reset_seen();
     end else if (armed) begin
@@ -226,6 +228,18 @@ module kamakura_tsu_tb;
     if (armed && clamp_history == 2'b11 && pwr_tel_idle) bench_error("pwr_tel_idle is 1 while clamped");
     reset_history = {reset_history[1:0], !rst_n};
     clamp_history = {clamp_history[0], pwr_tel_clamp};
+  endfunction
+
+  // Output keep contiguous and low-aligned in every cycle, valid or not, in and after reset
+  // The interface states this of the output keep without tying it to a transfer. One error marks each run of
+  // cycles in which the keep is misshaped.
+  function automatic void check_output_keep();
+    bit misshaped;
+    misshaped = armed && ((m_axis_tkeep & (m_axis_tkeep + 64'h1)) != 0);
+    if (misshaped && !keep_misshaped)
+      bench_error($sformatf("m_axis_tkeep %016x is not contiguous and low-aligned (m_axis_tvalid %0d, rst_n %0d)",
+                            m_axis_tkeep, m_axis_tvalid, rst_n));
+    keep_misshaped = misshaped;
   endfunction
 
   // Forget what the core reset cut
@@ -1473,6 +1487,7 @@ module kamakura_tsu_tb;
     reset_history = 0;
     clamp_history = 0;
     stat_edges = 0;
+    keep_misshaped = 0;
     stat_history[0] = '0;
     stat_history[1] = '0;
     source_item = null;
