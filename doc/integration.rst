@@ -29,8 +29,8 @@ checks in that order. You can also run the steps yourself::
   make check-views LAYOUT_THREADS=4
 
 A missing database, grid log, GDS, sign-off report or simulation result stops ``make views`` with a message, and no
-view is left empty. In the release run of commit 94535d6 ``make views`` wrote every view of R23, the drop view among
-them. On R19 it took 2 min 17 s on 4 threads.
+view is left empty. In the release runs of commits 94535d6 and d7147b3 ``make views`` wrote every view of R23, the
+drop view among them. On R19 it took 2 min 17 s on 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +82,14 @@ some model writers give the fast model the slow clock-to-output delays when both
 top. It is written from the ``func`` constraints without their driving cells, because your own drivers are timed into
 the model's pin capacitances, and a writer that counts the clock ports' driver into every arc would add about 25 ps.
 On R19 a model written with the drivers came out the same, and so did a fast model written with both corners loaded.
-Neither comparison was repeated on R23.
+On R23 the slow model written with the drivers came out byte for byte the same; the fast model with both corners
+loaded was not written again.
+
+The models time each input of a gate alone, as sign-off does. The router can also time inputs that carry one
+signal as switching together, which adds a delay to the gate's arc that sign-off and your timer do not see; the model
+session turns that off (``tools/README.rst``). Written with it on, R23's models read the ``apb_*`` input setup slack
+5.3 ps (slow) and 3.2 ps (fast) under flat timing, at an AO32x1 on the path from ``apb_psel`` to the enable of clock
+gate ``clockgate$_2``.
 
 The model contains the block's clock tree. Its setup and hold arcs are referred to the ``clk`` and ``pclk`` pins and
 already carry the block's 5% derates. Its clock-to-output arcs are nominal, so your global derate must apply to them as
@@ -111,12 +118,12 @@ path crosses between the clocks, so no port's timing changes.
 ``make check-views-model`` times each model in a small wrapper with the ``func`` budgets and compares the worst setup
 and hold slack of every port group with that of the block timed flat with its parasitics at the same corner. Every
 group must agree within 3 ps. The 3 ps covers the table lookup of the model's arcs and the drivers' delay into the pin
-capacitance in place of the port net, which together moved the slack of every group but one by no more than 0.7 ps
-on R23 (below). It is under half the block's least hold slack at the fast corner (8.9 ps, R23), and far under what a
+capacitance in place of the port net, which together moved the slack of every group by no more than 0.92 ps on R23
+(below). It is under half the block's least hold slack at the fast corner (8.9 ps, R23), and far under what a
 model that counts the clock driver (about 25 ps) or lacks the derate on its clock-to-output arcs (5% of about 500 ps)
 would be off by.
 
-.. list-table:: Port slack of R23, flat and in the model, slow corner (ps)
+.. list-table:: Port slack of R23 in the release run of commit d7147b3, flat and in the model, slow corner (ps)
    :header-rows: 1
 
    * - Ports
@@ -126,7 +133,7 @@ would be off by.
      - Output hold
    * - ``s_axis_*``
      - 133.9 / 133.6
-     - 71.4 / 71.0
+     - 71.4 / 71.6
      - 273.4 / 272.8
      - 202.2 / 202.3
    * - ``m_axis_*``
@@ -136,8 +143,8 @@ would be off by.
      - 118.8 / 118.8
    * - ``rec_*``
      - 82.6 / 82.0
-     - 51.9 / 51.4
-     - 191.3 / 190.9
+     - 51.9 / 52.0
+     - 191.3 / 190.8
      - 110.9 / 111.0
    * - ``stat_*``
      - 271.5 / 271.1
@@ -150,12 +157,12 @@ would be off by.
      - 231.8 / 231.3
      - 187.5 / 187.1
    * - ``apb_*``
-     - 5632.5 / 5627.1
+     - 5632.5 / 5631.5
      - 33.6 / 33.7
      - 5822.0 / 5821.5
      - 58.4 / 58.6
 
-.. list-table:: Port slack of R23, flat and in the model, fast corner (ps)
+.. list-table:: Port slack of R23 in the release run of commit d7147b3, flat and in the model, fast corner (ps)
    :header-rows: 1
 
    * - Ports
@@ -165,7 +172,7 @@ would be off by.
      - Output hold
    * - ``s_axis_*``
      - 318.1 / 317.9
-     - 17.7 / 17.7
+     - 17.7 / 17.8
      - 401.5 / 401.1
      - 96.7 / 96.4
    * - ``m_axis_*``
@@ -174,14 +181,14 @@ would be off by.
      - 365.7 / 365.4
      - 52.7 / 52.8
    * - ``rec_*``
-     - 230.9 / 230.2
-     - 21.8 / 21.7
+     - 230.9 / 230.3
+     - 21.8 / 21.9
      - 317.7 / 317.4
      - 48.9 / 48.9
    * - ``stat_*``
      - 431.8 / 431.5
      - 26.9 / 27.2
-     - 478.5 / 478.3
+     - 478.5 / 478.2
      - 50.1 / 50.1
    * - ``pwr_*``
      - 330.0 / 329.8
@@ -189,18 +196,14 @@ would be off by.
      - 363.6 / 363.0
      - 82.9 / 82.9
    * - ``apb_*``
-     - 5806.4 / 5803.3
+     - 5806.4 / 5805.6
      - 10.3 / 10.3
      - 5898.4 / 5898.2
      - 29.5 / 29.6
 
-On R23 the model reads up to 0.7 ps less setup slack than flat timing at the outputs and at every input group but
-``apb_*``, and its hold slack lies within 0.5 ps of flat timing either way. The setup slack of the ``apb_*`` inputs
-reads 5.3 ps less in the slow model and 3.2 ps less in the fast model, so ``make check-views-model`` fails on R23 at
-both corners. Timed flat, the worst of these paths ends at the enable of a clock gate (``apb_psel`` to
-``clockgate$_2/ENA``), and in the model it ends at the pin. The model is the pessimistic side here, and the group
-keeps over 5.6 ns of slack, but the difference is outside the check's 3 ps and stays open. The release run of commit
-94535d6 timed both corners and gave the same figures.
+On R23 the model reads up to 0.92 ps less setup slack than flat timing in every group, the most at the ``apb_*``
+inputs, and its hold slack lies within 0.5 ps of flat timing either way, so ``make check-views-model`` passes at both
+corners.
 
 Parasitics, constraints and netlists
 ------------------------------------
@@ -396,8 +399,8 @@ chip's package, bumps and regulator comes on top of it.
      - ``_059249_``
      - 27.567, 98.280
 
-The table is the drop view of R23 (``kamakura_tsu_ir.tsv``), which the release run of commit 94535d6 wrote from its
-whole sign-off run.
+The table is the drop view of R23 (``kamakura_tsu_ir.tsv``), which the release runs of commits 94535d6 and d7147b3
+wrote, the same in both, from their whole sign-off runs.
 
 Pins
 ====
@@ -556,5 +559,3 @@ What was not checked
 * The UPF was not read by a power-aware tool. The clamps it declares were checked in the netlist, and the domain's
   supply in the netlist with supplies.
 * The drop, power and memory timing rest on the estimated memory views above.
-* The timing model's ``apb_*`` input setup slack is 5.32 ps (slow) and 3.17 ps (fast) below flat timing on R23,
-  outside the model check's 3 ps, and stays open (``views_model`` in ``signoff/pending``).

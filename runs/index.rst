@@ -245,3 +245,27 @@ it.
      - 0 router markers, DRC pass
      - 24,417
      - ``r10-views-and-release.rst``
+   * - 21 (R23 views)
+     - as run 18, rebuilt on a new machine
+     - hand-off views with the models written as sign-off times gates; abstract, model (within 0.92 ps of flat timing)
+       and supply checks pass
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - ``r11-model-timing-and-release.rst``
+   * - 22 (R23 release)
+     - as run 18, commit d7147b3
+     - ``make signoff`` in a clean clone: whole run with the release bars SIGNOFF PASS, own checks and view checks
+       pass, exit code 0
+     - +46.1 (sign-off, SS)
+     - 0
+     - +8.9 (sign-off, FF)
+     - 1 track on 1 edge after repair
+     - 21,332 (16,228 clock tree, 2,963 global route, 2,141 ECO)
+     - 0 router markers, DRC pass
+     - 24,417
+     - ``r11-model-timing-and-release.rst``
