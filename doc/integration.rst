@@ -82,8 +82,9 @@ some model writers give the fast model the slow clock-to-output delays when both
 top. It is written from the ``func`` constraints without their driving cells, because your own drivers are timed into
 the model's pin capacitances, and a writer that counts the clock ports' driver into every arc would add about 25 ps.
 On R19 a model written with the drivers came out the same, and so did a fast model written with both corners loaded.
-On R23 the slow model written with the drivers came out byte for byte the same; the fast model with both corners
-loaded was not written again.
+On R23 the slow model written with the drivers came out byte for byte the same. A fast model written with both
+corners loaded came within 0.03 ps of the one-corner model in every setup, hold and clock-to-output arc, but gave
+``clk`` the slow corner's minimum period (960.9 ps for 528.8 ps).
 
 The models time each input of a gate alone, as sign-off does. The router can also time inputs that carry one
 signal as switching together, which adds a delay to the gate's arc that sign-off and your timer do not see; the model

@@ -126,7 +126,10 @@ still survive, none of which changed an output in the runs and analysis made her
 d7147b3, so the release run above used the earlier bench, and no whole run has been made with the new one.
 
 What was not run: LVS of the netlist with supplies against the GDS, a power-aware read of the UPF, and a check of the
-abstract's obstructions. A fast model written with both corners loaded, tried once on the rebuilt R23, came within
+abstract's obstructions. A read of the UPF by OpenROAD's ``read_upf`` on the final DEF stopped at its first line
+(``invalid command name "upf_version"``). Of the file's commands, that OpenROAD has only ``create_power_domain``,
+``set_isolation`` and ``set_level_shifter``, and none for the supply ports and nets or the power states, so it gives
+no power-aware read. A fast model written with both corners loaded, tried once on the rebuilt R23, came within
 0.03 ps of the one-corner model in every setup, hold and clock-to-output arc, but gave the ``clk`` pin the slow
 corner's minimum period (960.9 ps for 528.8 ps). ``make views`` writes each corner alone, so its models are not
 affected.
