@@ -123,7 +123,15 @@ valid or not, which the interface states of the output keep, and so catches muta
 ``signoff run --only bench,coverage,mutants`` on that bench passed, with 28 of 30 and 18 of 20 mutants caught and
 coverage unchanged (99.74% of lines, 99.51% of branches). ``tests/README.rst`` gives the reasoning for the four that
 still survive, none of which changed an output in the runs and analysis made here. This change came after commit
-d7147b3, so the release run above used the earlier bench, and no whole run has been made with the new one.
+d7147b3, so the release run above used the earlier bench. A whole run with the release bars at commit 527054e, on
+R23 as rebuilt in the working checkout (first section), then judged the new bench with everything else in 107
+minutes::
+
+   PASS  mutants      2 of 2 items passed, 793 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS kamakura_tsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its mutant figures were 93.3% of the draw over all modules and 90% in control logic, with the same four survivors.
 
 What was not run: LVS of the netlist with supplies against the GDS, a power-aware read of the UPF, and a check of the
 abstract's obstructions. A read of the UPF by OpenROAD's ``read_upf`` on the final DEF stopped at its first line
