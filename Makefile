@@ -425,7 +425,7 @@ RTL_ARGS      := --rtl --rtl-form $(RTL_FORM) --top kamakura_tsu --yosys $(RTL_R
 
 .PHONY: own-checks check-scan-shift check-reset-x check-teloff-x check-teloff-rail check-teloff-rail-case \
   check-teloff-x-rtl check-teloff-rail-rtl check-teloff-x-rtl-case check-teloff-rail-rtl-case check-tel-clamps \
-  check-slvt-share check-outline check-drop check-drop-case unit-sizes unit-sizes-case
+  check-slvt-share check-outline check-outline-case check-drop check-drop-case unit-sizes unit-sizes-case
 
 SIGNOFF_REPORT ?= $(SIGNOFF_FULL)/report.json
 
@@ -487,8 +487,27 @@ check-tel-clamps:
 check-slvt-share:
 	$(PYTHON) scripts/check_slvt_share.py $(CHECK_NETLIST)
 
+OUTLINE_ARGS := $(CHECK_LEFS) --config flow/config.mk --floorplan flow/floorplan.tcl
+
 check-outline:
-	$(PYTHON) scripts/check_outline.py $(CHECK_DEF) $(CHECK_LEFS)
+	$(PYTHON) scripts/check_outline.py $(CHECK_DEF) $(OUTLINE_ARGS)
+
+# Show the outline check failing on a die one row taller and on a square die
+check-outline-case:
+	@mkdir -p $(CHECK_DIR)
+	if $(PYTHON) scripts/check_outline.py tests/cases/outline_tall.def $(OUTLINE_ARGS) \
+	  2>&1 | tee $(CHECK_DIR)/outline_tall.log; then \
+	  echo "check-outline-case: the taller die passed"; exit 1; \
+	fi
+	grep -q "FAIL die 351.000 x 175.770 um is not the frozen 351.000 x 175.500 um" $(CHECK_DIR)/outline_tall.log || \
+	  { echo "check-outline-case: the taller die failed for another reason"; exit 1; }
+	if $(PYTHON) scripts/check_outline.py tests/cases/outline_square.def $(OUTLINE_ARGS) \
+	  2>&1 | tee $(CHECK_DIR)/outline_square.log; then \
+	  echo "check-outline-case: the square die passed"; exit 1; \
+	fi
+	grep -q "aspect ratio 1.0000 is out of tolerance" $(CHECK_DIR)/outline_square.log || \
+	  { echo "check-outline-case: the square die failed for another reason"; exit 1; }
+	@echo "check-outline-case: the taller and the square die failed, as they must"
 
 check-drop:
 	$(PYTHON) scripts/drop_by_rail.py $(SIGNOFF_REPORT)
