@@ -547,13 +547,15 @@ CHECK_CORNERS  ?= $(VIEW_CORNERS)
 # Model slack may differ from flat slack by this much (ps); doc/integration.rst gives the reason.
 MODEL_TOLERANCE := 3
 
-.PHONY: check-views check-views-abstract check-views-abstract-case check-views-model check-views-model-case \
-  check-views-supplies check-views-supplies-case
+.PHONY: check-views check-views-abstract check-views-abstract-case check-views-abstract-obs-case check-views-model \
+  check-views-model-case check-views-supplies check-views-supplies-case
 
 check-views: check-views-abstract check-views-model check-views-supplies
 
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+
 check-views-abstract:
-	$(PYTHON) scripts/check_views_abstract.py $(CHECK_LEF) $(CHECK_LAYOUT) $(PDN_LOG)
+	$(PYTHON) scripts/check_views_abstract.py $(CHECK_LEF) $(CHECK_LAYOUT) $(PDN_LOG) --tech $(TECH_LEF)
 
 check-views-model:
 	status=0; \
@@ -574,10 +576,31 @@ check-views-supplies:
 check-views-abstract-case:
 	mkdir -p $(CHECK_DIR)
 	sed -f tests/cases/views_abstract_bad.sed $(VIEW_DIR)/kamakura_tsu.lef > $(CHECK_DIR)/views_abstract_bad.lef
-	if $(PYTHON) scripts/check_views_abstract.py $(CHECK_DIR)/views_abstract_bad.lef $(FINAL_DEF) $(PDN_LOG); then \
+	if $(PYTHON) scripts/check_views_abstract.py $(CHECK_DIR)/views_abstract_bad.lef $(FINAL_DEF) $(PDN_LOG) \
+	  --tech $(TECH_LEF); then \
 	  echo "check-views-abstract-case: the bad abstract passed"; exit 1; \
 	fi
 	@echo "check-views-abstract-case: the bad abstract failed, as it must"
+
+# Show the abstract check failing on an abstract without its M5 obstructions
+# The small block of views_small.py needs no views, so CI runs it. Set the
+# OBS_CASE_* variables to the real views to run the case on them.
+OBS_CASE_DIR    := $(CHECK_DIR)/views_abstract_obs
+OBS_CASE_LEF    ?= $(OBS_CASE_DIR)/small.lef
+OBS_CASE_LAYOUT ?= $(OBS_CASE_DIR)/small.def
+OBS_CASE_LOG    ?= $(OBS_CASE_DIR)/small_pdn.log
+
+check-views-abstract-obs-case:
+	$(PYTHON) tests/cases/views_small.py --out $(OBS_CASE_DIR)
+	$(PYTHON) scripts/check_views_abstract.py $(OBS_CASE_LEF) $(OBS_CASE_LAYOUT) $(OBS_CASE_LOG) --tech $(TECH_LEF)
+	sed -f tests/cases/views_abstract_no_obs.sed $(OBS_CASE_LEF) > $(OBS_CASE_DIR)/no_obs.lef
+	if $(PYTHON) scripts/check_views_abstract.py $(OBS_CASE_DIR)/no_obs.lef $(OBS_CASE_LAYOUT) $(OBS_CASE_LOG) \
+	  --tech $(TECH_LEF) 2>&1 | tee $(OBS_CASE_DIR)/no_obs.log; then \
+	  echo "check-views-abstract-obs-case: the abstract without M5 obstructions passed"; exit 1; \
+	fi
+	grep -q "ERROR M5 leaves" $(OBS_CASE_DIR)/no_obs.log || \
+	  { echo "check-views-abstract-obs-case: the abstract without M5 obstructions failed for another reason"; exit 1; }
+	@echo "check-views-abstract-obs-case: the abstract without M5 obstructions failed, as it must"
 
 # Show the model check failing on a slow model written before the parasitics were read
 check-views-model-case:

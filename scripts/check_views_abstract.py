@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Abstract pins against the final layout"""
+"""Abstract pins and obstructions against the final layout"""
 
 import argparse
 import re
@@ -9,6 +9,7 @@ from pathlib import Path
 CHECK = "views abstract"
 SUPPLIES = {"VDD": "POWER", "VDD_TEL": "POWER", "VSS": "GROUND"}
 SNAP = 0.0005
+WIRING = re.compile(r"(?:^|\+ )(?:ROUTED|FIXED|COVER|NOSHIELD|NEW|RECT|POLYGON|SHIELD \S+) ([A-Za-z]\w*)")
 
 
 def fail(message):
@@ -21,6 +22,10 @@ def need_file(path):
         fail(f"missing {path}")
 
 
+def counted(number, noun):
+    return f"{number} {noun}" + ("" if number == 1 else "s")
+
+
 def edge_of(rect, width, height):
     x0, y0, x1, y1 = rect
     gaps = {"west": x0, "east": width - x1, "south": y0, "north": height - y1}
@@ -30,15 +35,60 @@ def edge_of(rect, width, height):
     return edge
 
 
+def read_tech(path):
+    grid = None
+    routing = []
+    layer = None
+    with open(path, encoding="utf-8") as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "MANUFACTURINGGRID":
+                grid = float(words[1])
+            elif words[0] == "LAYER" and len(words) == 2:
+                layer = words[1]
+            elif words[:2] == ["TYPE", "ROUTING"] and layer is not None and layer not in routing:
+                routing.append(layer)
+            elif words[0] == "END" and len(words) == 2 and words[1] == layer:
+                layer = None
+    if grid is None or not routing:
+        fail(f"no MANUFACTURINGGRID or routing layer in {path}")
+    return grid, routing
+
+
+def rect_of(words, path, number, line):
+    if words[1] == "MASK":
+        words = words[:1] + words[3:]
+    try:
+        if len(words) != 6 or words[5] != ";":
+            raise ValueError
+        return tuple(float(word) for word in words[1:5])
+    except ValueError:
+        fail(f"cannot parse line {number} of {path}: {line.strip()}")
+
+
 def read_lef(path):
     size = None
     pins = {}
     pin = None
     layer = None
+    obstructions = None
     with open(path, encoding="utf-8") as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
             if not words or words[0] == "#":
+                continue
+            if obstructions is not None:
+                if words[0] == "END":
+                    break
+                if words[0] == "LAYER":
+                    layer = words[1]
+                    obstructions.setdefault(layer, [])
+                elif words[0] == "RECT" and layer is not None:
+                    obstructions[layer].append(rect_of(words, path, number, line))
+                else:
+                    fail(f"cannot read line {number} of {path} in OBS: {line.strip()}")
                 continue
             if words[0] == "SIZE" and pin is None:
                 size = (float(words[1]), float(words[3]))
@@ -60,10 +110,13 @@ def read_lef(path):
             elif pin is not None and words[0] == "END" and len(words) > 1 and words[1] in pins:
                 pin = None
             elif words[0] == "OBS":
-                break
+                obstructions = {}
+                layer = None
     if size is None:
         fail(f"no SIZE in {path}")
-    return size, pins
+    if obstructions is None:
+        fail(f"no OBS section in {path}")
+    return size, pins, obstructions
 
 
 def read_def(path):
@@ -72,12 +125,33 @@ def read_def(path):
     pins = {}
     in_pins = False
     pin = None
+    wiring = set()
+    sections = set()
+    section = None
     with open(path, encoding="utf-8") as handle:
-        for line in handle:
+        for number, line in enumerate(handle, 1):
+            # Collect the layers of the wiring
+            if section is not None:
+                text = line.strip()
+                if text.startswith("NEW "):
+                    wiring.add(text.split(None, 2)[1])
+                elif text == f"END {section}":
+                    sections.add(section)
+                    section = None
+                elif "+ " in text:
+                    matches = list(WIRING.finditer(text))
+                    if not matches and re.match(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b", text):
+                        fail(f"cannot parse line {number} of {path}: {text}")
+                    wiring.update(match.group(1) for match in matches)
+                elif text.startswith("NEW"):
+                    fail(f"cannot parse line {number} of {path}: {text}")
+                continue
             words = line.split()
             if not words:
                 continue
-            if words[0] == "UNITS":
+            if words[0] in ("SPECIALNETS", "NETS"):
+                section = words[0]
+            elif words[0] == "UNITS":
                 units = float(words[3])
             elif words[0] == "DIEAREA":
                 numbers = [float(word) for word in re.findall(r"-?\d+", line)]
@@ -85,7 +159,7 @@ def read_def(path):
             elif words[0] == "PINS":
                 in_pins = True
             elif in_pins and words[:2] == ["END", "PINS"]:
-                break
+                in_pins = False
             elif in_pins:
                 if words[0] == "-":
                     pin = {"direction": None, "use": "SIGNAL", "shapes": [], "at": None}
@@ -107,7 +181,12 @@ def read_def(path):
                     pin["at"] = (int(match.group(1)), int(match.group(2)), match.group(3))
     if units is None or die is None or not pins:
         fail(f"no UNITS, DIEAREA or PINS in {path}")
-    return units, die, pins
+    for name in ("SPECIALNETS", "NETS"):
+        if name not in sections:
+            fail(f"no complete {name} section in {path}")
+    if not wiring:
+        fail(f"no wiring in {path}")
+    return units, die, pins, wiring
 
 
 ORIENTS = {
@@ -122,6 +201,36 @@ def def_rect(shape, at, units, die):
     xs = sorted(x + cx for cx, _ in corners)
     ys = sorted(y + cy for _, cy in corners)
     return ((xs[0] - die[0]) / units, (ys[0] - die[1]) / units, (xs[1] - die[0]) / units, (ys[1] - die[1]) / units)
+
+
+def open_area(rects, box):
+    x0, y0, x1, y1 = box
+    clipped = sorted((max(a, x0), max(b, y0), min(c, x1), min(d, y1)) for a, b, c, d in rects)
+    clipped = [rect for rect in clipped if rect[0] < rect[2] and rect[1] < rect[3]]
+    edges = sorted({x0, x1} | {rect[0] for rect in clipped} | {rect[2] for rect in clipped})
+    area = 0
+    spread = None
+    active = []
+    start = 0
+    for left, right in zip(edges, edges[1:]):
+        while start < len(clipped) and clipped[start][0] <= left:
+            active.append(clipped[start])
+            start += 1
+        active = [rect for rect in active if rect[2] > left]
+        gaps = []
+        reach = y0
+        for rect in sorted(active, key=lambda rect: rect[1]):
+            if rect[1] > reach:
+                gaps.append((reach, rect[1]))
+            reach = max(reach, rect[3])
+        if reach < y1:
+            gaps.append((reach, y1))
+        for bottom, top in gaps:
+            area += (right - left) * (top - bottom)
+            if spread is None:
+                spread = [left, bottom, right, top]
+            spread = [min(spread[0], left), min(spread[1], bottom), max(spread[2], right), max(spread[3], top)]
+    return area, spread
 
 
 def read_sites(path):
@@ -145,15 +254,17 @@ def main():
     parser.add_argument("lef")
     parser.add_argument("def_file")
     parser.add_argument("bump_log")
+    parser.add_argument("--tech", required=True)
     args = parser.parse_args()
-    for path in (args.lef, args.def_file, args.bump_log):
+    for path in (args.lef, args.def_file, args.bump_log, args.tech):
         need_file(path)
 
     # Read both views
+    grid, routing = read_tech(args.tech)
     print(f"{CHECK}: reading {args.lef}", flush=True)
-    (width, height), lef_pins = read_lef(args.lef)
-    print(f"{CHECK}: reading the pins of {args.def_file}", flush=True)
-    units, die, def_pins = read_def(args.def_file)
+    (width, height), lef_pins, obstructions = read_lef(args.lef)
+    print(f"{CHECK}: reading the pins and wiring of {args.def_file}", flush=True)
+    units, die, def_pins, wiring = read_def(args.def_file)
     die_size = ((die[2] - die[0]) / units, (die[3] - die[1]) / units)
     print(f"{CHECK}: abstract {width:g} x {height:g} um, layout {die_size[0]:g} x {die_size[1]:g} um, "
           f"{len(lef_pins)} and {len(def_pins)} pins", flush=True)
@@ -218,12 +329,38 @@ def main():
             problems.append(f"supply pin {net} has {len(shapes)} shapes for {len(wanted)} bump sites")
         print(f"{CHECK}: {net} pins at {covered} of {len(wanted)} bump sites", flush=True)
 
+    # Cover the outline on every wired layer
+    # Shapes grow and the outline shrinks by half a grid step, so that a gap of
+    # up to one step between shapes or at the edge counts as covered.
+    unknown = sorted(wiring - set(routing))
+    if unknown:
+        fail(f"wiring on {', '.join(unknown)}, which {args.tech} has no routing layer of")
+    wired = [layer for layer in routing if layer in wiring]
+    print(f"{CHECK}: wiring on {' '.join(wired)}, tolerance {grid:g} um (one manufacturing grid step)", flush=True)
+    scale = 2 / grid
+    outline = (0, 0, round(width * scale), round(height * scale))
+    inner = (1, 1, outline[2] - 1, outline[3] - 1)
+    outline_area = width * height
+    for layer in wired:
+        blocked = obstructions.get(layer, [])
+        pin_shapes = [rect for pin in lef_pins.values() for shape_layer, rect in pin["shapes"] if shape_layer == layer]
+        shapes = [tuple(round(value * scale) for value in rect) for rect in blocked + pin_shapes]
+        exact, spread = open_area(shapes, outline)
+        grown = [(x0 - 1, y0 - 1, x1 + 1, y1 + 1) for x0, y0, x1, y1 in shapes]
+        missed, _ = open_area(grown, inner)
+        covered = 100 * (1 - exact / scale ** 2 / outline_area)
+        print(f"{CHECK}: {layer} covered {covered:.3f}% ({counted(len(blocked), 'OBS rectangle')}, "
+              f"{counted(len(pin_shapes), 'pin shape')})", flush=True)
+        if missed:
+            corners = ", ".join(f"{value / scale:g}" for value in spread)
+            problems.append(f"{layer} leaves {exact / scale ** 2:.6g} um2 of the outline open, within ({corners}) um")
+
     for problem in problems[:20]:
         print(f"{CHECK}: ERROR {problem}", flush=True)
     if problems:
         fail(f"{len(problems)} differences between the abstract and the layout")
-    print(f"{CHECK}: PASS {len(signals)} signal pins match the layout, supply pins at {len(sites)} bump sites",
-          flush=True)
+    print(f"{CHECK}: PASS {len(signals)} signal pins match the layout, supply pins at {len(sites)} bump sites, "
+          f"outline obstructed on {len(wired)} wired layers", flush=True)
     return 0
 
 

@@ -90,6 +90,7 @@ step check-floorplan-case 1 - make check-floorplan-case
 step bump-sources-case 1 - make check-bump-sources-case
 step drop-case 1 - make check-drop-case
 step outline-case 1 - make check-outline-case
+step abstract-obs-case 1 - make check-views-abstract-obs-case
 step teloff-rail-case 2 - make check-teloff-rail-case CHECK_DIR=build/ci/teloff-rail-case
 step run-figures-case 1 - make run-figures-case CHECK_DIR=build/ci/run-figures-case
 step teloff-x-rtl-case 2 - make check-teloff-x-rtl-case CHECK_DIR=build/ci/teloff-x-rtl-case
