@@ -342,6 +342,12 @@ region the straps and bumps are ``VDD_TEL`` and ``VSS``, and elsewhere ``VDD`` a
 supply pin is the piece of its M9 strap under a bump pad, one for each bump. The block uses M1 to M7 for signals and
 M8 and M9 for its grid, so the chip routes nothing over it. Feed every bump.
 
+The abstract obstructs the whole outline on every layer that the block wires, so your router stays out of it.
+``make check-views-abstract`` reads those layers from the final DEF's signal and special wiring and requires that
+the abstract's obstructions and pins on each of them cover the outline, to within one manufacturing grid step
+(0.001 um). The check of commit febc1ac passes on R23's abstract and final DEF, with each of M1 to M9 covered
+100.000% by one obstruction over the whole outline.
+
 The die is 351.00 x 175.50 um and the core 348.84 x 173.34 um, with a margin of 1.08 um on every side. Bumps sit on
 M9 at a 40 um pitch for each net, with pads of 7 um radius. The ground lattice is offset from the power lattice by 20 um
 in both directions, so the M9 columns alternate between power and ground every 20 um. The sites are listed as the feed
@@ -555,8 +561,7 @@ What was not checked
   parasitics and the mode's constraints.
 * The model check compares the worst slack of each port group, not of each pin, and leaves out the scan and reset
   ports.
-* The netlist with supplies was not compared with the GDS by LVS here, and the abstract's obstructions were not
-  checked against the layout.
+* The netlist with supplies was not compared with the GDS by LVS here.
 * The UPF was not read by a power-aware tool. The clamps it declares were checked in the netlist, and the domain's
   supply in the netlist with supplies.
 * The drop, power and memory timing rest on the estimated memory views above.

@@ -894,7 +894,7 @@ outermost bump rows reach 0.33 um into the margin (see Power grid).
    * - Utilization of the final layout
      - 48%
      - 47.39%
-     - 48.02% (the own check's tolerance is 47.5% to 48.5%)
+     - 48.02% (the own check's limit is 48.5%)
 
 Regions
 -------
