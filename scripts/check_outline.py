@@ -179,7 +179,7 @@ def main():
     print(f"{CHECK}: {counts['cells']} cells {cell_area:.1f} um2, {counts['memories']} memories "
           f"{memory_area:.1f} um2, {counts['physical']} taps, fill and decaps {physical_area:.1f} um2")
     print(f"{CHECK}: utilization {utilization:.2f}% (with taps {with_taps:.2f}%), at most {limit:.1f}%")
-    print(f"{CHECK}: outline frozen from {FREEZE_UTILIZATION:.0f}% at RTL freeze, record {RECORD_UTILIZATION:.2f}% "
+    print(f"{CHECK}: frozen from {FREEZE_UTILIZATION:.0f}% utilization at RTL freeze, record {RECORD_UTILIZATION:.2f}% "
           f"(layout {RECORD_LAYOUT}), this layout {utilization - RECORD_UTILIZATION:+.2f} points on the record")
     print(f"{CHECK}: aspect ratio {aspect:.4f}, target {args.aspect:.1f} within {100 * ASPECT_RELATIVE:.1f}%")
 
@@ -203,7 +203,7 @@ def main():
     if failures:
         fail(CHECK, ", ".join(failures))
     print(f"{CHECK}: PASS die and core as frozen, utilization {utilization:.2f}% "
-          f"({RECORD_UTILIZATION:.2f}% on {RECORD_LAYOUT}), aspect ratio {aspect:.4f}")
+          f"(record {RECORD_UTILIZATION:.2f}% on {RECORD_LAYOUT}), aspect ratio {aspect:.4f}")
 
 
 if __name__ == "__main__":
