@@ -43,7 +43,7 @@ def read_patterns(path, problems):
         except (IndexError, re.error) as error:
             problems.append(f"{path} line {number}: no pattern ({error})")
             continue
-        if pattern.groups != 1:
+        if pattern.groups != 1 and not fields[0].endswith("_none"):
             problems.append(f"{path} line {number}: the pattern must have one group")
             continue
         patterns[fields[0]] = pattern
@@ -67,6 +67,9 @@ def read_figures(log, path, wanted, patterns, problems):
             match = patterns[figure].search(line)
             if match:
                 values.append(int(match.group(1)))
+        if not values and f"{figure}_none" in patterns:
+            if any(patterns[f"{figure}_none"].search(line) for line in lines):
+                values = [0]
         if not values:
             problems.append(f"{figure} not found in {path}")
             continue
