@@ -21,6 +21,11 @@ SYNTH_LEAK_PRICE := 0.04
 ORFS_TOOL_VARS := OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS)
 LAYOUT_RUN     := $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS)
 
+# Hold repair pads only the ends that miss its margin
+# Without this option the router also pads ends that meet hold narrowly, for
+# up to 0.6% of the area in each repair.
+export HOLD_REPAIR_ARGS := -hold_missed_only
+
 # Timing settings that the hand-off models are written with
 VIEW_TIMING_SETUP := tools/view_timing.tcl
 
