@@ -65,7 +65,7 @@ SYNTH_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 # flow/domain.tcl holds the fence and supply procedures that every stage sources.
 UPKEEP_SCRIPTS    := flow/domain.tcl flow/fence_upkeep.tcl flow/supply_upkeep.tcl
 PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/clamp_nets.tcl $(UPKEEP_SCRIPTS) flow/place_checks.tcl flow/write_placed.tcl
-CTS_SCRIPTS       := flow/pre_cts.tcl flow/post_cts.tcl flow/clamp_nets.tcl $(UPKEEP_SCRIPTS)
+CTS_SCRIPTS       := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/clamp_nets.tcl $(UPKEEP_SCRIPTS)
 ROUTE_SCRIPTS     := flow/grt_layers.tcl flow/grt_repair.tcl flow/clamp_nets.tcl $(UPKEEP_SCRIPTS)
 LATER_SCRIPTS     := $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) flow/report_timing.tcl flow/eco.tcl flow/write_views.tcl
 FLOORPLAN_SCRIPTS := $(filter-out $(PLACE_SCRIPTS) $(LATER_SCRIPTS),$(sort $(wildcard flow/*.tcl))) flow/domain.tcl
@@ -137,6 +137,7 @@ $(STAMPS)/cts.inputs: $(PLACED_DEF) FORCE
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.inputs
 	rm -f $(RESULTS)/4_*
 	$(ORFS) do-cts
+	cp $(REPORTS)/scan_chains_cts.txt $(SCAN_CHAINS)
 
 cts: $(RESULTS)/4_cts.odb
 

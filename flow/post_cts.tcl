@@ -73,6 +73,9 @@ foreach net_name [dict keys $memory_leaves] {
   }
 }
 
+# Thread the scan chains along the tree's leaves
+source $::env(KTSU_ROOT)/flow/scan_order.tcl
+
 # Read the constraints again with the tree built
 # Port delays count from the mean clock arrival, which the constraints take
 # from the built tree only once clock_tree_built is set.
