@@ -45,7 +45,7 @@ MACRO_LEFS := $(sort $(wildcard views/tsu_ram2p_*.lef))
 MACRO_LIBS := $(sort $(wildcard views/tsu_ram2p_*.lib))
 
 # Cells kept out of repair, and the filler cells
-ECO_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ*
+ECO_DONT_USE   := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* ICG* DFFHQx4* DFFLQ*
 ECO_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
                     DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 

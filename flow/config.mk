@@ -24,7 +24,10 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(KTSU_MACRO_LIBS)
 
 # Keep out flops without a scan twin. The platform assigns this list after
 # reading the design's settings, so the override is needed to make it stick.
-override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ*
+# The platform bars every cell of less than unit drive. The delay cells (HB)
+# are let back in, so that hold repair takes one delay cell where it would
+# string two to seven buffers.
+override DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* ICG* DFFHQx4* DFFLQ*
 export DONT_USE_CELLS
 
 # Synthesis
