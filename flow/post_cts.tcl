@@ -88,7 +88,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair setup and hold at both corners
-repair_timing_helper
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 
 # Legalize the repaired cells
 source $::env(KTSU_ROOT)/flow/fence_upkeep.tcl
