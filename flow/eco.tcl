@@ -70,11 +70,13 @@ foreach bterm [$block getBTerms] {
 puts "eco: $port_buffers output ports buffered"
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# Pad the hold misses that repair left with delay cells
+# Repair the ends under the hold target, then pad what repair left
+# With sign-off's parasitics loaded, repair aims at the target itself and pads
+# no end that already meets it.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_TARGET) {*}$::env(HOLD_REPAIR_ARGS)
 set padded 0
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_FLOOR) -group_path_count 5000 -endpoint_path_count 1] {
   set pin [get_full_name [get_property $path endpoint]]
   if {[get_property [get_pins $pin] direction] ne "input"} {
     continue
@@ -82,7 +84,11 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5
   insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins $pin -buffer_name eco_hold -net_name eco_hold
   incr padded
 }
+puts "eco: hold target $::env(ECO_HOLD_TARGET) ps, ends under $::env(ECO_HOLD_FLOOR) ps padded"
 puts "eco: $padded hold ends padded with delay cells"
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+report_worst_slack -max
+report_worst_slack -min
 
 # Legalize the new and resized cells only
 set locked {}
