@@ -77,7 +77,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 
 .PHONY: all synth floorplan place cts route final views eco signoff overload-estimate readme-picture timing eq check-floorplan \
   check-floorplan-case bump-sources check-bump-sources check-bump-sources-case early picture run-figures run-figures-case \
-  clean FORCE
+  power-breakdown hold-breakdown clean FORCE
 all: place
 
 # Record a stage's inputs by content
@@ -384,6 +384,24 @@ readme-picture: runs/kamakura_tsu.png
 # Global-route overflow and hold buffers of a layout build
 run-figures:
 	$(PYTHON) scripts/run_figures.py --lines $(LOG_FIGURES) --flow $(BUILD)
+
+# Power by unit and cell class, hold buffer strings and clock gate use
+# They are read from a whole sign-off run (SIGNOFF_FULL), whose power table,
+# activity and netlist belong to one layout. The hold breakdown then times
+# the end of every string at both corners with that run's parasitics.
+BREAKDOWN_DIR ?= $(BUILD)/breakdown
+
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --netlist $(SIGNOFF_FULL)/layout/final.v \
+	  --power $(SIGNOFF_FULL)/power/instances.tsv --activity $(SIGNOFF_FULL)/activity/activity.tcl \
+	  --out $(BREAKDOWN_DIR) $(CHECK_LEFS)
+
+hold-breakdown: power-breakdown
+	HOLD_SLOW_LIBS="$(SYNTH_LIBS)" HOLD_FAST_LIBS="$(FAST_LIBS)" HOLD_ODB=$(SIGNOFF_FULL)/layout/final.odb \
+	  HOLD_SDC=$(FLOW_SDC) HOLD_SLOW_SPEF=$(SIGNOFF_FULL)/parasitics/SS.spef HOLD_FAST_SPEF=$(SIGNOFF_FULL)/parasitics/FF.spef \
+	  HOLD_STRINGS=$(BREAKDOWN_DIR)/hold_strings.tsv HOLD_OUT=$(BREAKDOWN_DIR)/hold_ends.tsv \
+	  $(LAYOUT_RUN) scripts/hold_breakdown.tcl
+	$(PYTHON) scripts/hold_summary.py $(BREAKDOWN_DIR)/hold_ends.tsv
 
 # Show the figures failing on a global-route log cut short
 run-figures-case:
