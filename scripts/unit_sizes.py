@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Cells, flops and clock gating of each unit in the synthesized netlist.
 
-Usage: unit_sizes.py NETLIST LEF... [--rst FILE]
+Usage: unit_sizes.py NETLIST LEF... [--rst FILE] [--part NAME=PREFIX]...
 
 Synthesis flattens the design. Registers, clamps and the telemetry domain keep
 their module paths, but most logic gets flat names. A flat cell is given to the
@@ -9,6 +9,10 @@ unit that reaches it first through the netlist, the unit with the most
 neighbours winning a tie, and nets with more than 32 loads (clocks, resets,
 enables) are not followed. The cell counts of each unit are therefore an
 estimate. Flop and clock-gate counts come from names and are exact.
+
+--part counts the cells under an instance path (such as
+"Window delay line=u_realign.u_window_delay") in a row of their own, ahead of
+the unit that holds them.
 
 Bad input, seen to fail: a netlist in which no cell carries a unit's name
 (make unit-sizes-case, tests/cases/unit_sizes_unnamed.v).
@@ -37,9 +41,9 @@ UNITS = [
 FANOUT_LIMIT = 32
 
 
-def unit_of(name):
+def unit_of(name, units):
     name = name.lstrip("\\")
-    for unit, prefixes in UNITS:
+    for unit, prefixes in units:
         for prefix in prefixes:
             if name == prefix or name.startswith((prefix + ".", prefix + "/", prefix + "_", prefix + "[")):
                 return unit
@@ -51,7 +55,18 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--rst", help="write the table as reStructuredText")
+    parser.add_argument("--part", action="append", default=[], metavar="NAME=PREFIX",
+                        help="count the cells under an instance path in a row of their own")
     args = parser.parse_args()
+
+    # Put each part ahead of the units, so that its prefix wins
+    units = []
+    for part in args.part:
+        name, _, prefix = part.partition("=")
+        if not name or not prefix:
+            fail(CHECK, f"--part {part} is not NAME=PREFIX")
+        units.append((name, (prefix,)))
+    units += UNITS
 
     need_file(CHECK, args.netlist)
     for lef in args.lefs:
@@ -68,7 +83,7 @@ def main():
     for instance, (cell_type, _) in netlist.cells.items():
         if (macros.get(cell_type, {}).get("class") or "").startswith("BLOCK"):
             continue
-        unit = unit_of(instance)
+        unit = unit_of(instance, units)
         if unit:
             owner[instance] = unit
     if not owner:
@@ -79,10 +94,10 @@ def main():
     for instance, (cell_type, pins) in netlist.cells.items():
         if instance in owner or not cell_type.startswith("ICG"):
             continue
-        units = collections.Counter(owner.get(load) for net in pins.get("GCLK", []) for load, _ in netlist.loads.get(net, []))
-        units.pop(None, None)
-        if units:
-            owner[instance] = units.most_common(1)[0][0]
+        clocked = collections.Counter(owner.get(load) for net in pins.get("GCLK", []) for load, _ in netlist.loads.get(net, []))
+        clocked.pop(None, None)
+        if clocked:
+            owner[instance] = clocked.most_common(1)[0][0]
 
     # Link every cell to its neighbours over nets of modest fanout
     neighbours = collections.defaultdict(set)
@@ -113,7 +128,7 @@ def main():
     print(f"{CHECK}: {named} cells named by unit, the rest given by connection in {rounds} rounds", flush=True)
 
     # Count by unit
-    counts = {unit: collections.Counter() for unit, _ in UNITS}
+    counts = {unit: collections.Counter() for unit, _ in units}
     left = collections.Counter()
     for instance, (cell_type, pins) in netlist.cells.items():
         macro = macros.get(cell_type)
@@ -143,7 +158,7 @@ def main():
 
     lines = []
     header = ("Unit", "Cells", "Share", "Flops", "Clock-gated flops", "Clock gates", "Cell area (um2)", "Memories")
-    rows = [(unit, counts[unit]) for unit, _ in UNITS] + [("Not reached by connection", left), ("Total", total)]
+    rows = [(unit, counts[unit]) for unit, _ in units] + [("Not reached by connection", left), ("Total", total)]
     print(f"{CHECK}: " + " | ".join(header), flush=True)
     for unit, row in rows:
         gated = f"{row['gated']} ({100.0 * row['gated'] / row['flops']:.1f}%)" if row["flops"] else "0"
