@@ -81,6 +81,13 @@ module tsu_window_delay (
     logic [15:0] ip_id;
   } fields_t;
 
+  typedef struct packed {
+    logic        first;
+    logic        last;
+    logic [6:0]  bytes;
+    logic [3:0]  index;
+  } beat_t;
+
   // Track frames at the read register
   logic         take;
   logic         open_q;
@@ -112,117 +119,141 @@ module tsu_window_delay (
   assign hold = open_q & (index_q < 4'd3) & ~bb_valid;
   assign shift = advance & ~hold;
 
-  // Delay the beats
-  logic         stage_valid [STAGES];
-  logic [511:0] stage_data [STAGES];
-  logic         stage_first [STAGES];
-  logic         stage_last [STAGES];
-  logic [6:0]   stage_bytes [STAGES];
-  logic [3:0]   stage_index [STAGES];
-  logic [10:0]  stage1_length;
-  logic         stage_cancel;
-  logic         enter_cancel;
-  fields_t      frame_q;
-  fields_t      frame_next;
-  logic         frame_load;
+  // Mark the stages that hold a beat
+  // The final stage's flag follows every advance, so that a hold leaves the same gap in the window as it would one
+  // stage earlier.
+  logic [STAGES-1:0] stage_valid;
 
-  for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    logic         load;
-    logic         stage_clk;
-    logic         in_valid;
-    logic [511:0] in_data;
-    logic         in_first;
-    logic         in_last;
-    logic [6:0]   in_bytes;
-    logic [3:0]   in_index;
-    logic [511:0] stage_data_q;
-    logic         stage_first_q;
-    logic         stage_last_q;
-    logic [6:0]   stage_bytes_q;
-    logic [3:0]   stage_index_q;
-
-    if (s == 0) begin : g_input
-      assign in_valid = bb_valid;
-      assign in_data = bb_data;
-      assign in_first = ~open_q;
-      assign in_last = bb_last;
-      assign in_bytes = bb_last ? bb_bytes : 7'd64;
-      assign in_index = beat_index;
-    end else begin : g_chain
-      assign in_valid = stage_valid[s-1];
-      assign in_data = stage_data[s-1];
-      assign in_first = stage_first[s-1];
-      assign in_last = stage_last[s-1];
-      assign in_bytes = stage_bytes[s-1];
-      assign in_index = stage_index[s-1];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else if (shift) begin
+      stage_valid <= {stage_valid[STAGES-2:0], bb_valid};
+    end else if (advance) begin
+      stage_valid[STAGES-1] <= 1'b0;
     end
+  end
 
-    assign load = shift & in_valid;
+  // Point at the entry that the next shift fills
+  // Stages 0 to 4 are a ring of entries, and a beat stays in its entry until the pointer comes round again. Stage s
+  // is the entry written s + 1 shifts ago, so each stage is read with the pointer turned back by a fixed amount.
+  localparam int ENTRIES = STAGES - 1;
+  localparam int READ_COPIES = 16;
 
-    tsu_clock_gate u_stage_gate (
+  logic [ENTRIES-1:0] write_slot;
+  logic [ENTRIES-1:0] read_slot [READ_COPIES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_slot <= ENTRIES'(1);
+    end else if (shift) begin
+      write_slot <= {write_slot[ENTRIES-2:0], write_slot[ENTRIES-1]};
+    end
+  end
+
+  // Copy the pointer per 64 data bits of each read
+  for (genvar c = 0; c < READ_COPIES; c++) begin : g_read_slot
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_slot[c] <= ENTRIES'(1);
+      end else if (shift) begin
+        read_slot[c] <= {read_slot[c][ENTRIES-2:0], read_slot[c][ENTRIES-1]};
+      end
+    end
+  end
+
+  // Write each beat once
+  logic [511:0] entry_data [ENTRIES];
+  beat_t        entry_beat [ENTRIES];
+  beat_t        input_beat;
+
+  assign input_beat.first = ~open_q;
+  assign input_beat.last = bb_last;
+  assign input_beat.bytes = bb_last ? bb_bytes : 7'd64;
+  assign input_beat.index = beat_index;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic         entry_clk;
+    logic [511:0] entry_data_q;
+    beat_t        entry_beat_q;
+
+    tsu_clock_gate u_entry_gate (
       .clk        (clk),
-      .enable     (load),
+      .enable     (shift & bb_valid & write_slot[e]),
       .test_enable(scan_en),
-      .gclk       (stage_clk)
+      .gclk       (entry_clk)
     );
 
-    // Let the final stage run on every advance, so that a hold leaves the same gap in the window as it
-    // would one stage earlier.
-    if (s < STAGES - 1) begin : g_held
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          stage_valid[s] <= 1'b0;
-        end else if (shift) begin
-          stage_valid[s] <= in_valid;
-        end
-      end
-    end else begin : g_free
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          stage_valid[s] <= 1'b0;
-        end else if (advance) begin
-          stage_valid[s] <= load;
-        end
-      end
+    always_ff @(posedge entry_clk) begin
+      entry_data_q <= bb_data;
+      entry_beat_q <= input_beat;
     end
 
-    always_ff @(posedge stage_clk) begin
-      stage_data_q <= in_data;
-      stage_first_q <= in_first;
-      stage_last_q <= in_last;
-      stage_bytes_q <= in_bytes;
-      stage_index_q <= in_index;
+    assign entry_data[e] = entry_data_q;
+    assign entry_beat[e] = entry_beat_q;
+  end
+
+  // Read the stages
+  // A gap writes no entry, so an empty stage reads an older beat or an entry never written, where a shifting line
+  // kept the last beat to pass. Nothing sees the difference, because the realigner takes line1_data only with
+  // line1_valid, and the reads of stages 0 and 4 are loaded only while those stages hold a beat.
+  beat_t        stage0_beat;
+  beat_t        enter_beat;
+  logic [511:0] line_data;
+  logic [511:0] enter_data;
+
+  always_comb begin
+    stage0_beat = '0;
+    enter_beat = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      stage0_beat = stage0_beat | (entry_beat[e] & {$bits(beat_t){write_slot[(e + 1) % ENTRIES]}});
+      enter_beat = enter_beat | (entry_beat[e] & {$bits(beat_t){write_slot[e]}});
     end
+  end
 
-    assign stage_data[s] = stage_data_q;
-    assign stage_first[s] = stage_first_q;
-    assign stage_last[s] = stage_last_q;
-    assign stage_bytes[s] = stage_bytes_q;
-    assign stage_index[s] = stage_index_q;
-
-    // Keep the beat length for the realigner's queue
-    if (s == 1) begin : g_length
-      always_ff @(posedge stage_clk) begin
-        stage1_length <= {in_index, 6'd0} + {4'd0, in_bytes};
+  always_comb begin
+    line_data = '0;
+    enter_data = '0;
+    for (int g = 0; g < 8; g++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        line_data[64*g +: 64] = line_data[64*g +: 64] | (entry_data[e][64*g +: 64] & {64{read_slot[g][(e + 2) % ENTRIES]}});
+        enter_data[64*g +: 64] = enter_data[64*g +: 64] | (entry_data[e][64*g +: 64] & {64{read_slot[8+g][e]}});
       end
     end
+  end
 
-    if (s == STAGES - 1) begin : g_cancel
-      always_ff @(posedge stage_clk) begin
-        stage_cancel <= enter_cancel;
-      end
+  // Keep stage 0's index in a register of its own
+  // The realigner judges the stack drop from it on every shift, gaps included, so it must hold the last beat's
+  // index, as it did in the shifting line, and never an entry that was not written.
+  logic [3:0]   stage0_index;
+
+  always_ff @(posedge clk) begin
+    if (shift & bb_valid) begin
+      stage0_index <= beat_index;
+    end
+  end
+
+  // Register stage 1's details and length
+  // They feed the realigner's look-ahead, which has the least slack of the line's paths, so they stay flops.
+  beat_t        stage1_beat;
+  logic [10:0]  stage1_length;
+
+  always_ff @(posedge clk) begin
+    if (shift & stage_valid[0]) begin
+      stage1_beat <= stage0_beat;
+      stage1_length <= {stage0_index, 6'd0} + {4'd0, stage0_beat.bytes};
     end
   end
 
   // Share the first two stages with the realigner
   assign line_hold = hold;
-  assign line0_index = stage_index[0];
+  assign line0_index = stage0_index;
   assign line1_valid = stage_valid[1];
-  assign line1_data = stage_data[1];
-  assign line1_first = stage_first[1];
-  assign line1_last = stage_last[1];
-  assign line1_bytes = stage_bytes[1];
-  assign line1_index = stage_index[1];
+  assign line1_data = line_data;
+  assign line1_first = stage1_beat.first;
+  assign line1_last = stage1_beat.last;
+  assign line1_bytes = stage1_beat.bytes;
+  assign line1_index = stage1_beat.index;
   assign line1_length = stage1_length;
 
   // Hold frame results, oldest first
@@ -247,7 +278,11 @@ module tsu_window_delay (
   assign arriving.ip_id = pr_ip_id;
 
   // Release a result as its frame's first beat enters the final stage
-  assign frame_load = shift & stage_valid[STAGES-2] & stage_first[STAGES-2];
+  fields_t      frame_q;
+  fields_t      frame_next;
+  logic         frame_load;
+
+  assign frame_load = shift & stage_valid[STAGES-2] & enter_beat.first;
   assign result_pop = frame_load & (result_count != 3'd0);
 
   always_ff @(posedge clk) begin
@@ -301,17 +336,39 @@ module tsu_window_delay (
   // Judge the cancel as the last beat enters the final stage
   // A last beat that is not first belongs to the frame already captured. One-beat frames are never stripped.
   logic [10:0]  enter_length;
+  logic         enter_cancel;
 
-  assign enter_length = {stage_index[STAGES-2], 6'd0} + {4'd0, stage_bytes[STAGES-2]};
-  assign enter_cancel = stage_last[STAGES-2] & ~stage_first[STAGES-2] & frame_q.strip & (enter_length < frame_q.end_offset);
+  assign enter_length = {enter_beat.index, 6'd0} + {4'd0, enter_beat.bytes};
+  assign enter_cancel = enter_beat.last & ~enter_beat.first & frame_q.strip & (enter_length < frame_q.end_offset);
+
+  // Load the final stage
+  // Keep the final stage a register rather than a sixth entry, because win_data runs across the die to the telemetry
+  // fence, and a read multiplexer ahead of that wire left the path with no slack after global placement.
+  logic         final_clk;
+  logic [511:0] window_data;
+  beat_t        window_beat;
+  logic         stage_cancel;
+
+  tsu_clock_gate u_final_gate (
+    .clk        (clk),
+    .enable     (shift & stage_valid[STAGES-2]),
+    .test_enable(scan_en),
+    .gclk       (final_clk)
+  );
+
+  always_ff @(posedge final_clk) begin
+    window_data <= enter_data;
+    window_beat <= enter_beat;
+    stage_cancel <= enter_cancel;
+  end
 
   // Drive the window from the final stage
   assign win_valid = advance & stage_valid[STAGES-1];
-  assign win_data = stage_data[STAGES-1];
-  assign win_first = stage_first[STAGES-1];
-  assign win_last = stage_last[STAGES-1];
-  assign win_bytes = stage_bytes[STAGES-1];
-  assign win_index = stage_index[STAGES-1];
+  assign win_data = window_data;
+  assign win_first = window_beat.first;
+  assign win_last = window_beat.last;
+  assign win_bytes = window_beat.bytes;
+  assign win_index = window_beat.index;
   assign win_strip = frame_q.strip;
   assign win_hops = frame_q.hops;
   assign win_hop_ml = frame_q.hop_ml;
