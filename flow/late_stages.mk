@@ -12,7 +12,6 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(KTSU_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
-export KTSU_RECOVER_SETUP_MARGIN = 25
 export SETUP_SLACK_MARGIN     = 0
 
 # Routing
