@@ -335,7 +335,7 @@ proc loads_through_buffers {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       } else {
         lappend found $iterm
