@@ -334,13 +334,19 @@ $(EQ_DIR)/passed: $(STAMPS)/eq.inputs
 eq: $(EQ_DIR)/passed
 
 # Floorplan and scan targets of the placed design
+# Growth of the standard cells from synthesis to the routed layout after its
+# ECO, with the hold buffers recovered: R24 grew from 13,819.4 um2 to 17,234.7
+# um2 (1.247). The floorplan sizes its bands and fences with its own 1.37.
+FINAL_GROWTH := 1.25
+
 check-floorplan: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) CHECK_NETLIST=$(NETLIST) CHECK_CONFIG="flow/config.mk flow/late_stages.mk" \
+	CHECK_FINAL_GROWTH=$(FINAL_GROWTH) \
 	CHECK_LEFS="$(SYNTH_LEFS)" openroad -exit -no_init scripts/check_floorplan.tcl
 
 # Show the check failing on a bad layout
 check-floorplan-case:
-	if CHECK_DEF=tests/cases/check_floorplan_bad.def CHECK_NETLIST=tests/cases/check_floorplan_bad.v \
+	if CHECK_DEF=tests/cases/check_floorplan_bad.def CHECK_NETLIST=tests/cases/check_floorplan_bad.v CHECK_FINAL_GROWTH=$(FINAL_GROWTH) \
 	  CHECK_CONFIG="flow/config.mk flow/late_stages.mk" CHECK_LEFS="$(SYNTH_LEFS)" openroad -exit -no_init scripts/check_floorplan.tcl; then \
 	  echo "check-floorplan-case: the bad layout passed"; exit 1; \
 	fi

@@ -44,7 +44,7 @@ foreach config $::env(CHECK_CONFIG) {
   }
   close $channel
 }
-foreach key {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y KTSU_CELL_GROWTH} {
+foreach key {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
   if {![dict exists $settings $key]} {
     puts "check: FAIL $key is not set in $::env(CHECK_CONFIG)"
     exit 1
@@ -126,17 +126,22 @@ foreach inst $cells {
   set placed_area [expr {$placed_area + [box_area [$inst getBBox]]}]
 }
 # Count the standard cells as they will stand after scan, tree and repair
-set growth [dict get $settings KTSU_CELL_GROWTH]
+if {![info exists ::env(CHECK_FINAL_GROWTH)]} {
+  puts "check: FAIL CHECK_FINAL_GROWTH is not set"
+  exit 1
+}
+set growth $::env(CHECK_FINAL_GROWTH)
 set grown_area [expr {$growth * ($netlist_area - $macro_area) + $macro_area}]
 set outline_utilization [expr {100.0 * $grown_area / $core_area}]
 puts [format "check: synthesized %d cells and macros, %.1f um2 (macros %.1f um2), core %.1f um2" \
   $netlist_cells $netlist_area $macro_area $core_area]
 puts [format "check: utilization %.1f%% at the outline with cell growth %s, %.1f%% placed" $outline_utilization $growth \
   [expr {100.0 * ($placed_area + $macro_area) / $core_area}]]
-if {abs($outline_utilization - 48.0) > 1.0} {
-  fail [format "utilization at the outline is %.1f%%, not 48%%" $outline_utilization]
+# The outline is frozen, so recovered cells may leave it emptier, never fuller
+if {$outline_utilization > 48.5} {
+  fail [format "utilization at the outline is %.1f%%, over 48.5%%" $outline_utilization]
 } else {
-  pass "utilization at the outline is 48%"
+  pass [format "utilization at the outline is %.1f%%, at most 48.5%%" $outline_utilization]
 }
 
 # Keep-outs around the macros
