@@ -403,7 +403,8 @@ power-breakdown:
 	  --out $(BREAKDOWN_DIR) $(CHECK_LEFS)
 
 hold-breakdown: power-breakdown
-	HOLD_SLOW_LIBS="$(SYNTH_LIBS)" HOLD_FAST_LIBS="$(FAST_LIBS)" HOLD_ODB=$(SIGNOFF_FULL)/layout/final.odb \
+	HOLD_SLOW_LIBS="$(SYNTH_LIBS)" HOLD_FAST_LIBS="$(FAST_LIBS)" \
+	  HOLD_LEFS="$(SYNTH_LEFS)" HOLD_DEF=$(SIGNOFF_FULL)/layout/final.def \
 	  HOLD_SDC=$(FLOW_SDC) HOLD_SLOW_SPEF=$(SIGNOFF_FULL)/parasitics/SS.spef HOLD_FAST_SPEF=$(SIGNOFF_FULL)/parasitics/FF.spef \
 	  HOLD_STRINGS=$(BREAKDOWN_DIR)/hold_strings.tsv HOLD_OUT=$(BREAKDOWN_DIR)/hold_ends.tsv \
 	  $(LAYOUT_RUN) scripts/hold_breakdown.tcl

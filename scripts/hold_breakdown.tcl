@@ -8,7 +8,10 @@ foreach lib $::env(HOLD_SLOW_LIBS) {
 foreach lib $::env(HOLD_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
-read_db $::env(HOLD_ODB)
+foreach lef $::env(HOLD_LEFS) {
+  read_lef $lef
+}
+read_def $::env(HOLD_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(HOLD_SDC)
 set_propagated_clock [all_clocks]
@@ -74,15 +77,18 @@ foreach entry $strings {
   lappend row {*}$delays
 
   # Skew between the launching and the capturing flop of a shift path
+  # A chain's first flop is launched from its scan port, which has no skew.
   set skew NA
   if {$kind eq "scan input"} {
     set capture [string range $end 0 [expr {[string last / $end] - 1}]]
     set path [lindex [find_timing_paths -path_delay min -to $pin -corner fast -group_path_count 1] 0]
     set start [get_full_name [get_property $path startpoint]]
-    set launch [string range $start 0 [expr {[string last / $start] - 1}]]
-    set launch_clock [get_property [get_pins $launch/CLK] arrival_min_rise]
-    set capture_clock [get_property [get_pins $capture/CLK] arrival_min_rise]
-    set skew [format %.2f [expr {$capture_clock - $launch_clock}]]
+    if {[string first / $start] >= 0} {
+      set launch [string range $start 0 [expr {[string last / $start] - 1}]]
+      set launch_clock [get_property [get_pins $launch/CLK] arrival_min_rise]
+      set capture_clock [get_property [get_pins $capture/CLK] arrival_min_rise]
+      set skew [format %.2f [expr {$capture_clock - $launch_clock}]]
+    }
   }
   lappend row $skew
   puts $out [join $row \t]
