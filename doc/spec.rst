@@ -56,6 +56,8 @@ of any mix of frames.
      - ``tsu_realign``
      - A delay line, so that the parse results are ready when the first beat
        arrives, then one byte-granular funnel shift over a two-beat window.
+       The delay line keeps its beats in a ring of five entries and a final
+       stage (``tsu_window_delay``).
    * - Rewrite
      - in ``tsu_realign``
      - Patches four 16-bit fields of the first output beat.
@@ -858,6 +860,15 @@ so the core is 348.84 x 173.34 um and the die 351.00 x 175.50 um, exactly
 memories and the synthesized cells grown by 1.37 (scan flops, taps, repair,
 the clock tree and hold buffers), which now gives 173.88 um.
 
+The outline stays fixed after RTL freeze. Layout R23 of release 1.0 met 48%
+with 48.33% of the core after its ECO, and that stays the outline's record.
+Release 1.1 recovered cells, chiefly hold buffers, and so utilization fell in
+the same outline from 48.33% to 46.60% (layout R24, by the own check). No
+cell was added to fill the core. The outline check holds the die and core to
+the frozen outline and the 2:1 aspect, reports the utilization beside the
+freeze figure, and fails when utilization rises above 48.5%, since the
+outline would then be too small.
+
 The margin is 1.08 um (four rows) on every side. There is no core ring,
 because the M8 and M9 mesh is fed from bumps over the whole block, and a ring
 on M5 and M6 would compete with the pin layers at the edges. The pads of the
@@ -1324,20 +1335,47 @@ every cycle, and flops that synthesis leaves with a multiplexer, in sets of
 fewer than eight that share an enable or in sets whose enable arrives late in
 the cycle.
 
+Release 1.1 keeps the beats of the window delay line in a ring. Up to release
+1.0 the line was six 512-bit stages that shifted every beat through 3,072
+data flops, which drew 9.56 mW of the workload's power on layout R23
+(``runs/r12-power-recovery.rst``). Stages 0 to 4 are now five 512-bit
+entries, each behind its own clock gate. A beat is written once, into the
+entry under a one-hot write pointer, as it enters the line, and each stage is
+read as an AND-OR of the entries under that pointer turned back by the
+stage's place. The final stage stays a register of its own, loaded from the
+stage 4 read, because its output crosses into the telemetry fence and a read
+through the pointer there would leave that path without slack. At full load
+1,024 data flops load per beat instead of 3,072. The beat details that the
+realigner's look-ahead needs (first, last, byte count, index and length of
+stage 1, index of stage 0) stay registers, loaded as before. A gap writes no
+entry, so an empty stage 1 can show an older beat, but the realigner takes
+stage 1 only for a push, which needs a valid stage. No port sees a
+difference: the bench, coverage and mutant checks pass on the ring unchanged,
+a unit bench holds it to a six-stage shifting model in every cycle
+(``tests/unit/tsu_window_delay_tb.sv``), and the placed netlist is proven
+equal to the new RTL. In the synthesis of the release 1.1 RTL the line has
+9,007 cells, 4,086 flops (3,984 before) and 20 clock gates, 1,714.0 um2, and
+the design 83,816 cells with 25,395 flops and 13,819.4 um2 of cells, against
+the 82,235 cells of the table above (``make unit-sizes``, with ``--part`` for
+the line). On layout R24 the line draws 6.34 mW.
+
 Figures set at RTL freeze
 =========================
 
 These figures come only from runs. The RTL is frozen at commit 2da5543 and has
-changed three times since, each time because one of the project's four-state
-checks failed on a final netlist. At commit e125d5a two enables of the
+changed four times since, three times because one of the project's
+four-state checks failed on a final netlist and once, for release 1.1, to
+save power without a change at the ports. At commit e125d5a two enables of the
 checksum unit gained a reset (``scan_out[11]`` unknown after reset on layout
 R17). At commit 4fe8344 the realigner's shift, size and selects load only for
 a beat that leaves, and its window reads only entries that hold a beat (main-rail
 flops going unknown with the telemetry rail off on layout R19). At commit
 e95f62e the checksum's last-beat flag loads only for a taken main beat
-(``scan_out[9]`` unknown after reset on layout R22). The final column gives
-the synthesis of that RTL and layout R23, the release run of commit b316578,
-and the placed run with three lanes is shown for orientation.
+(``scan_out[9]`` unknown after reset on layout R22). At commit 04223fb the
+window delay line became a ring (above). The final column gives the
+synthesis of the RTL of commit e95f62e and layout R23 of release 1.0, with
+the figures of release 1.1 (layout R24) where they differ, and the placed run
+with three lanes is shown for orientation.
 
 .. list-table::
    :header-rows: 1
@@ -1348,7 +1386,7 @@ and the placed run with three lanes is shown for orientation.
      - Final
    * - Synthesized cell count
      - 80,809 (estimate about 48,000)
-     - 82,235, with 25,295 registers
+     - 82,235, with 25,295 registers; release 1.1 83,816, with 25,395
    * - ``TEL_LANES``
      - 3
      - 3
@@ -1356,14 +1394,14 @@ and the placed run with three lanes is shown for orientation.
      - 321.840 x 160.920 um die, 47.9% at the outline, 53.1% placed
      - 351.00 x 175.50 um die (61,600.5 um2), core 348.84 x 173.34 um, the
        outline reported at RTL freeze for 48%; R23 reads 48.33% after its
-       ECO
+       ECO, R24 46.60% in the same outline, because cells were recovered
    * - Bumps of each net
      - 20 ``VDD``, 8 ``VDD_TEL``, 24 ``VSS``
      - 35 ``VDD``, 8 ``VDD_TEL``, 32 ``VSS``, pads of 7 um radius
    * - Flops in each scan chain
      - about 760 main, about 930 ``PD_TEL``, 66 ``pclk``
      - 23 x 760 and 2 x 759 main, 6 x 931 ``PD_TEL``, 66 ``pclk`` (24,650
-       in all, R23)
+       in all, R23); 23 x 764 and 2 x 763 main, 6 x 931, 66 (24,750, R24)
    * - ``STAGE_DEPTH``
      - 9
      - 9
