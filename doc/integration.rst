@@ -8,11 +8,13 @@ is on ``VDD``, and both share ``VSS``. The packet broker holds 16 copies, one fo
 what the hand-off contains and what the chip must provide around each copy. The ports and registers are in the
 interface document, and the function is in the specification.
 
-Figures marked R23 come from the final layout, the RTL of commit e95f62e built by ``make signoff`` in a clean clone
-of commit b316578 (``make final``, the sign-off run's parasitics and ``make eco``). The figures are read from its
-views, from the project's own checks on its final netlist and from the whole sign-off run on it that wrote the
-record (commit ab4fd95). The few figures that R23 did not give are those of layout R19
-(commit 19941bf), marked R19, and the text says why.
+The hand-off of release 1.1 is layout R24, the RTL of commit 04223fb built by ``make signoff`` in a clean clone of
+commit 0385309 (``make final``, the sign-off run's parasitics and ``make eco``). Figures marked R24 are read from its
+views, from the project's own checks on its final netlist and from the whole sign-off run on it that wrote the record
+(commit 3d56001). Figures marked R23 come from layout R23 of release 1.0, the RTL of commit e95f62e, and stand where
+R24 was not measured again; the text says so where it matters. The few figures that neither gave are those of layout
+R19 (commit 19941bf), marked R19. R24 has the ports, pins, outline, grid, bumps and constraints of R23; its cells and
+wiring differ (``runs/r12-power-recovery.rst``).
 
 Hand-off views
 ==============
@@ -30,7 +32,8 @@ checks in that order. You can also run the steps yourself::
 
 A missing database, grid log, GDS, sign-off report or simulation result stops ``make views`` with a message, and no
 view is left empty. In the release runs of commits 94535d6 and d7147b3 ``make views`` wrote every view of R23, the
-drop view among them. On R19 it took 2 min 17 s on 4 threads.
+drop view among them, and in the record run of commit 0385309 every view of R24. On R19 it took 2 min 17 s on 4
+threads.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +44,7 @@ drop view among them. On R19 it took 2 min 17 s on 4 threads.
      - Contents
    * - GDS
      - ``kamakura_tsu.gds``
-     - The signed-off layout with the memories merged, 174 MB (R23)
+     - The signed-off layout with the memories merged, 171 MB (R24)
    * - Abstract
      - ``kamakura_tsu.lef``
      - Outline, every signal pin at its edge and layer, the supply pins ``VDD``, ``VDD_TEL`` and ``VSS`` on M9 at
@@ -71,8 +74,8 @@ drop view among them. On R19 it took 2 min 17 s on 4 threads.
      - ``kamakura_tsu_teloff_sim.log``, ``kamakura_tsu_teloff_summary.txt``
      - The four-state run of the final netlist with the telemetry rail off, and its summary lines
 
-On R23 each corner's parasitics take 179 MB, the netlist with supplies 32 MB, the netlist 16 MB, each timing model
-5.9 MB, each mode's constraints 1.0 MB and the abstract 0.34 MB.
+On R24 each corner's parasitics take 177 MB, the netlist with supplies 31 MB, the netlist 15 MB, each timing model
+6.1 MB, each mode's constraints 0.9 MB and the abstract 0.34 MB.
 
 Timing model
 ------------
@@ -93,25 +96,25 @@ session turns that off (``tools/README.rst``). Written with it on, R23's models 
 gate ``clockgate$_2``.
 
 The model contains the block's clock tree. Its setup and hold arcs are referred to the ``clk`` and ``pclk`` pins and
-already carry the block's 5% derates. Its clock-to-output arcs are nominal, so your global derate must apply to them as
-to any cell (``set_timing_derate -early 0.95 -late 1.05`` scales delays, not checks). The insertion delay of
+already carry the block's 5% derates. Its clock-to-output arcs are nominal, so your global derate must apply to them
+as to any cell (``set_timing_derate -early 0.95 -late 1.05`` scales delays, not checks). The insertion delay of
 ``clk`` and ``pclk`` is given as clock-tree path arcs.
 
 The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. To meet them,
 clock the neighbouring registers at that arrival. The constraints refer each budget to the register nearest the mean.
 
-.. list-table:: Reference arrival of the port budgets (R23, early to late, ps)
+.. list-table:: Reference arrival of the port budgets (R24, early to late, ps)
    :header-rows: 1
 
    * - Clock
      - Slow corner
      - Fast corner
    * - ``clk``
-     - 306.4 to 357.2
-     - 182.3 to 213.4
+     - 294.5 to 351.1
+     - 178.4 to 211.0
    * - ``pclk``
-     - 69.7 to 90.1
-     - 37.5 to 46.9
+     - 88.4 to 111.0
+     - 49.5 to 60.6
 
 The model leaves out the exceptions that end at a clock, which are the bounds between ``clk`` and ``pclk``. No port
 path crosses between the clocks, so no port's timing changes.
@@ -119,12 +122,13 @@ path crosses between the clocks, so no port's timing changes.
 ``make check-views-model`` times each model in a small wrapper with the ``func`` budgets and compares the worst setup
 and hold slack of every port group with that of the block timed flat with its parasitics at the same corner. Every
 group must agree within 3 ps. The 3 ps covers the table lookup of the model's arcs and the drivers' delay into the pin
-capacitance in place of the port net, which together moved the slack of every group by no more than 0.92 ps on R23
-(below). It is under half the block's least hold slack at the fast corner (8.9 ps, R23), and far under what a
+capacitance in place of the port net, which together moved the slack of every group by no more than 0.96 ps on R24
+(below, 0.92 ps on R23). It is under half the block's least hold slack at the fast corner (6.1 ps, R24), and far
+under what a
 model that counts the clock driver (about 25 ps) or lacks the derate on its clock-to-output arcs (5% of about 500 ps)
 would be off by.
 
-.. list-table:: Port slack of R23 in the release run of commit d7147b3, flat and in the model, slow corner (ps)
+.. list-table:: Port slack of R24 in the record run of commit 0385309, flat and in the model, slow corner (ps)
    :header-rows: 1
 
    * - Ports
@@ -133,37 +137,37 @@ would be off by.
      - Output setup
      - Output hold
    * - ``s_axis_*``
-     - 133.9 / 133.6
-     - 71.4 / 71.6
-     - 273.4 / 272.8
-     - 202.2 / 202.3
+     - 72.3 / 72.2
+     - 53.0 / 53.6
+     - 240.9 / 240.0
+     - 223.7 / 223.9
    * - ``m_axis_*``
-     - 78.9 / 78.6
-     - 66.3 / 66.5
-     - 241.6 / 241.2
-     - 118.8 / 118.8
+     - 61.8 / 61.7
+     - 71.7 / 71.6
+     - 214.7 / 213.8
+     - 136.7 / 136.5
    * - ``rec_*``
-     - 82.6 / 82.0
-     - 51.9 / 52.0
-     - 191.3 / 190.8
-     - 110.9 / 111.0
+     - 68.2 / 68.1
+     - 55.6 / 55.6
+     - 127.7 / 126.8
+     - 151.2 / 151.4
    * - ``stat_*``
-     - 271.5 / 271.1
-     - 97.8 / 98.2
-     - 391.1 / 390.6
-     - 96.1 / 96.0
+     - 278.1 / 277.8
+     - 62.9 / 63.2
+     - 419.3 / 418.7
+     - 101.7 / 101.5
    * - ``pwr_*``
-     - 177.4 / 177.0
-     - 119.8 / 120.0
-     - 231.8 / 231.3
-     - 187.5 / 187.1
+     - 200.5 / 200.6
+     - 105.8 / 105.6
+     - 225.1 / 224.5
+     - 206.6 / 206.8
    * - ``apb_*``
-     - 5632.5 / 5631.5
-     - 33.6 / 33.7
-     - 5822.0 / 5821.5
-     - 58.4 / 58.6
+     - 5615.7 / 5615.5
+     - 43.2 / 42.8
+     - 5729.4 / 5728.6
+     - 145.2 / 145.6
 
-.. list-table:: Port slack of R23 in the release run of commit d7147b3, flat and in the model, fast corner (ps)
+.. list-table:: Port slack of R24 in the record run of commit 0385309, flat and in the model, fast corner (ps)
    :header-rows: 1
 
    * - Ports
@@ -172,62 +176,63 @@ would be off by.
      - Output setup
      - Output hold
    * - ``s_axis_*``
-     - 318.1 / 317.9
-     - 17.7 / 17.8
-     - 401.5 / 401.1
-     - 96.7 / 96.4
+     - 294.2 / 294.1
+     - 7.8 / 7.7
+     - 386.2 / 385.9
+     - 109.1 / 109.0
    * - ``m_axis_*``
-     - 266.1 / 266.0
-     - 24.3 / 24.3
-     - 365.7 / 365.4
-     - 52.7 / 52.8
+     - 256.3 / 256.2
+     - 25.0 / 24.9
+     - 350.6 / 350.2
+     - 62.8 / 62.9
    * - ``rec_*``
-     - 230.9 / 230.3
-     - 21.8 / 21.9
-     - 317.7 / 317.4
-     - 48.9 / 48.9
+     - 226.0 / 226.0
+     - 26.2 / 26.1
+     - 285.3 / 284.9
+     - 68.0 / 68.1
    * - ``stat_*``
-     - 431.8 / 431.5
-     - 26.9 / 27.2
-     - 478.5 / 478.2
-     - 50.1 / 50.1
+     - 442.3 / 442.0
+     - 10.7 / 10.9
+     - 491.2 / 490.8
+     - 46.4 / 46.3
    * - ``pwr_*``
-     - 330.0 / 329.8
-     - 43.7 / 43.9
-     - 363.6 / 363.0
-     - 82.9 / 82.9
+     - 343.3 / 343.4
+     - 27.9 / 27.8
+     - 358.4 / 358.1
+     - 92.8 / 92.7
    * - ``apb_*``
-     - 5806.4 / 5805.6
-     - 10.3 / 10.3
-     - 5898.4 / 5898.2
-     - 29.5 / 29.6
+     - 5801.7 / 5801.6
+     - 10.3 / 10.0
+     - 5855.8 / 5855.0
+     - 63.3 / 63.7
 
-On R23 the model reads up to 0.92 ps less setup slack than flat timing in every group, the most at the ``apb_*``
-inputs, and its hold slack lies within 0.5 ps of flat timing either way, so ``make check-views-model`` passes at both
-corners.
+On R24 the model reads up to 0.96 ps less setup slack than flat timing in every group, the most at the ``rec_*`` and
+``s_axis_*`` outputs, and its hold slack lies within 0.6 ps of flat timing either way, so ``make check-views-model``
+passes at both corners.
 
 Parasitics, constraints and netlists
 ------------------------------------
 
-ASAP7 has one set of extraction rules, so both SPEF files come from the same rules. The two extractions of R23 give
+ASAP7 has one set of extraction rules, so both SPEF files come from the same rules. The two extractions of R23 (not
+compared again on R24) give
 each of the 118,287 nets the same total capacitance and differ in fewer than 500 of their 6.4 million lines, in the
 numbering of some internal nodes and in the fifth or sixth digit of some values.
 
 The constraints of each mode refer the port budgets to a register's clock pin (``-reference_pin``), so read them with
 the block's netlist and parasitics, in flat timing. They were written against the slow corner's parasitics and name
-the slow corner's reference register, where sign-off picks one at each corner. On R23 the constraints name
-``u_realign.u_window_delay.g_stage[0].stage_data_q[178]`` for ``clk`` and ``u_apb_bridge.error_q`` for ``pclk``.
-Timed flat from the netlist and parasitics, the ``clk`` budgets refer to
-``u_realign.u_window_delay.g_result[1].result_fields_q[179]`` at the slow corner and ``u_beat_buffer.bb_data[153]``
-at the fast one, and the ``pclk`` budgets to ``u_apb_bridge.error_q`` and ``u_apb_bridge.rdata_q[2]``. At the slow
-corner the written constraints and flat timing therefore refer ``clk`` to different registers. The constraints keep
+the slow corner's reference register, where sign-off picks one at each corner. On R24 the written constraints name
+``u_realign.s1_data[491]`` for ``clk`` and ``u_apb_bridge.rdata_q[2]`` for ``pclk``. Timed flat from the netlist and
+parasitics, the ``clk`` budgets refer to ``u_realign.u_window_delay.g_entry[4].entry_data_q[272]`` at the slow corner
+and ``u_realign.pk_data[330]`` at the fast one, and the ``pclk`` budgets to ``u_apb_bridge.rdata_q[2]`` and
+``u_apb_bridge.rdata_q[18]``. The written constraints and flat timing therefore refer ``clk`` to different
+registers. The constraints keep
 the block's driving cells (``BUFx4_ASAP7_75t_R`` on every input) and loads (4 fF on every output).
 
 In the netlist with supplies, every cell under ``u_tel``, every member of the ``PD_TEL`` group (buffers that the flow
 added inside the fence) and every tap, fill and decap inside the fence is on ``VDD_TEL``. Every other cell is on
-``VDD``, the clamps (``u_clamp_*``) and the record port (``u_rec_port``) included. ``make check-views-supplies`` checks
-this. R23 has 305,882 cells, 87,502 of them on ``VDD_TEL`` (23,821 under ``u_tel``, 9,614 more from the group and
-54,067 taps, fill and decaps in the region).
+``VDD``, the clamps (``u_clamp_*``) and the record port (``u_rec_port``) included. ``make check-views-supplies``
+checks this. R24 has 287,607 cells, 81,349 of them on ``VDD_TEL`` (23,710 under ``u_tel``, 5,327 more from the group
+and 52,312 taps, fill and decaps in the region); R23 had 305,882 and 87,502.
 
 Estimated memory views
 ----------------------
@@ -286,11 +291,11 @@ APB crossing
 ============
 
 The APB bridge runs on ``pclk`` and hands each access to the registers on ``clk`` by a four-phase handshake. The
-request crosses into ``clk`` and the acknowledge back into ``pclk``, each through a two-flop synchronizer, and address,
-write data, strobes, read data and error are held stable while they cross. Every crossing path is bounded to one
-``clk`` period (1.0 ns) without clock latency, and hold is not checked between the clocks. An access therefore takes
-several ``pclk`` cycles, and ``apb_pready`` is registered. An access during a core reset ends with ``apb_pslverr`` and
-zero data.
+request crosses into ``clk`` and the acknowledge back into ``pclk``, each through a two-flop synchronizer, and
+address, write data, strobes, read data and error are held stable while they cross. Every crossing path is bounded to
+one ``clk`` period (1.0 ns) without clock latency, and hold is not checked between the clocks. An access therefore
+takes several ``pclk`` cycles, and ``apb_pready`` is registered. An access during a core reset ends with
+``apb_pslverr`` and zero data.
 
 Power control
 =============
@@ -345,11 +350,11 @@ M8 and M9 for its grid, so the chip routes nothing over it. Feed every bump.
 The abstract obstructs the whole outline on every layer that the block wires, so your router stays out of it.
 ``make check-views-abstract`` reads those layers from the final DEF's signal and special wiring and requires that
 the abstract's obstructions and pins on each of them cover the outline, to within one manufacturing grid step
-(0.001 um). The check of commit febc1ac passes on R23's abstract and final DEF, with each of M1 to M9 covered
-100.000% by one obstruction over the whole outline.
+(0.001 um). The check of commit febc1ac passes on R23's and on R24's abstract and final DEF, with each of M1 to M9
+covered 100.000% by one obstruction over the whole outline.
 
-The die is 351.00 x 175.50 um and the core 348.84 x 173.34 um, with a margin of 1.08 um on every side. Bumps sit on
-M9 at a 40 um pitch for each net, with pads of 7 um radius. The ground lattice is offset from the power lattice by 20 um
+The die is 351.00 x 175.50 um and the core 348.84 x 173.34 um, with a margin of 1.08 um on every side. Bumps sit on M9
+at a 40 um pitch for each net, with pads of 7 um radius. The ground lattice is offset from the power lattice by 20 um
 in both directions, so the M9 columns alternate between power and ground every 20 um. The sites are listed as the feed
 points under ``[power]`` in ``signoff/kamakura_tsu.toml``, and ``kamakura_tsu.lef`` holds them as supply pins.
 
@@ -386,7 +391,7 @@ Static drop adds up across the levels of the hierarchy, so the chip's limit is d
 2.4% of the supply on each rail at full load (3% at 1.25 times that load), measured from its bumps. The drop in the
 chip's package, bumps and regulator comes on top of it.
 
-.. list-table:: Static drop at full load, typical corner (R23, whole sign-off run)
+.. list-table:: Static drop at full load, typical corner (R24, whole sign-off run)
    :header-rows: 1
 
    * - Rail
@@ -394,20 +399,20 @@ chip's package, bumps and regulator comes on top of it.
      - Worst instance
      - Location (um)
    * - ``VDD``
-     - 1.02% (7.11 mV)
-     - ``_065449_``
-     - 120.798, 85.590
+     - 1.28% (8.95 mV)
+     - ``clkbuf_leaf_2__020644_``
+     - 121.500, 117.450
    * - ``VDD_TEL``
-     - 0.89% (6.23 mV)
+     - 0.88% (6.17 mV)
      - ``u_tel.u_buffer_high.u_macro``
      - 258.600, 38.412
    * - ``VSS``
-     - 1.51% (10.6 mV)
-     - ``_059249_``
-     - 27.567, 98.280
+     - 1.15% (8.02 mV)
+     - ``clkbuf_leaf_2__020644_``
+     - 121.500, 117.720
 
-The table is the drop view of R23 (``kamakura_tsu_ir.tsv``), which the release runs of commits 94535d6 and d7147b3
-wrote, the same in both, from their whole sign-off runs.
+The table is the drop view of R24 (``kamakura_tsu_ir.tsv``), which the record run of commit 0385309 wrote from its
+whole sign-off run. On R23 the drop was 1.02%, 0.89% and 1.51%.
 
 Pins
 ====
@@ -415,7 +420,7 @@ Pins
 Every signal pin sits on a track of its layer at the die edge. Side pins alternate between M4 and M6, and north and
 south pins between M5 and M7. ``make check-views-abstract`` compares the abstract's pins with the final DEF.
 
-.. list-table:: Pins by edge and layer (R23)
+.. list-table:: Pins by edge and layer (R23 and R24)
    :header-rows: 1
    :widths: 10 50 20 20
 
@@ -502,7 +507,7 @@ Scan
 The block has 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]`` with one ``scan_en``, which also drives the test
 enable of every clock gate. A chain never mixes clocks or power domains.
 
-.. list-table:: Scan chains (R23)
+.. list-table:: Scan chains (R24)
    :header-rows: 1
 
    * - Chains
@@ -512,7 +517,7 @@ enable of every clock gate. A chain never mixes clocks or power domains.
    * - 0 to 24
      - main rail
      - ``clk``
-     - 760, but 759 in chains 2 and 12
+     - 764, but 763 in chains 2 and 12
    * - 25 to 30
      - ``PD_TEL``
      - ``clk``
@@ -522,10 +527,12 @@ enable of every clock gate. A chain never mixes clocks or power domains.
      - ``pclk``
      - 66
 
-R23 has 24,650 flops on its chains. Each chain ends on a flop with a reset, so every ``scan_out`` is known after a
-core reset. The statistics bus flops and the reset synchronizer flops are on no chain. Each chain links the inverted
-output of one flop to the scan input of the next, so data is inverted at every flop along it, and a chain of an odd
-number of flops returns a 0011 flush as 1100.
+R24 has 24,750 flops on its chains (R23 24,650, with 760 in each main chain but 759 in chains 2 and 12); the ring
+added flops to the main rail. Release 1.1 threads each chain along the leaves of the clock tree after the tree is
+built, so a chain's order follows the tree and not the placement. Each chain ends on a flop with a reset, so every
+``scan_out`` is known after a core reset. The statistics bus flops and the reset synchronizer flops are on no chain.
+Each chain links the inverted output of one flop to the scan input of the next, so data is inverted at every flop
+along it, and a chain of an odd number of flops returns a 0011 flush as 1100.
 
 In shift mode (``kamakura_tsu_shift.sdc``) ``scan_en`` is held at 1, both clocks run at 10 ns, and the scan ports get
 40% of the period each way. ``VDD_TEL`` must be on, and shift forces the clamp off so that the domain's chains are
@@ -535,8 +542,8 @@ Copies
 ======
 
 The 16 copies are identical, with one GDS and one set of views. Each has its own packet, record, statistics, APB,
-power-control and scan ports. Each decodes 12 address bits, so give each copy its own 4 KB window on the APB. Each copy
-brings its own 32 scan chains. If you join chains across copies, join only chains of the same clock.
+power-control and scan ports. Each decodes 12 address bits, so give each copy its own 4 KB window on the APB. Each
+copy brings its own 32 scan chains. If you join chains across copies, join only chains of the same clock.
 
 Power-off simulation
 ====================
@@ -549,8 +556,8 @@ flop. You can rerun it, and the comparison with a rail-on run, on the final file
   make check-teloff-x CHECK_NETLIST=build/flow/kamakura_tsu.v CHECK_DEF=build/flow/kamakura_tsu.def
   make check-teloff-rail CHECK_NETLIST=build/flow/kamakura_tsu.v CHECK_DEF=build/flow/kamakura_tsu.def
 
-On R23 the run passes (``RESULT PASS 48 frames (strip 16, decap 16, pass 16) over 386 cycles``). Every frame came
-out as the reference model predicts, the record port and ``pwr_tel_idle`` stayed 0, and none of the 19,614 watched
+On R24 the run passes (``RESULT PASS 48 frames (strip 16, decap 16, pass 16) over 386 cycles``). Every frame came
+out as the reference model predicts, the record port and ``pwr_tel_idle`` stayed 0, and none of the 19,714 watched
 main-rail flops went unknown in the 386 cycles. The comparison with the rail-on run passes as well. On R19 the same
 run had failed with 5,189 main-rail flops unknown, which led to the realigner change of commit 4fe8344.
 
