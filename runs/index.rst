@@ -269,3 +269,38 @@ it.
      - 0 router markers, DRC pass
      - 24,417
      - ``r11-model-timing-and-release.rst``
+   * - 23 (A to E)
+     - as run 18, then the ring (04223fb) from E on; flow fixes one by one
+     - global route and routed timing before the ECO, to judge each fix
+     - +70.4 (A), +86.0 (D2), +67.6 (E) (sign-off, SS)
+     - 0
+     - +8.3 (A), +1.3 (D2), -1.4 (E) (sign-off, FF, before the ECO)
+     - not read here
+     - 10,400 (A), 7,082 (B), 4,638 (C), 4,134 (D2), 3,575 (E), flow only
+     - not run
+     - 24,417, 24,765 from E on
+     - ``r12-power-recovery.rst``
+   * - 24 (R24)
+     - window delay line as a ring (04223fb), flow of 0385309
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone: whole run with the record SIGNOFF PASS, own checks
+       and view checks pass, exit code 0; 82.16 mW
+     - +46.0 (sign-off, SS)
+     - 0
+     - +6.1 (sign-off, FF)
+     - 3 tracks on 3 edges after repair
+     - 3,564 (3,007 clock tree, 552 global route, 5 ECO)
+     - 0 router markers, DRC pass
+     - 24,765
+     - ``r12-power-recovery.rst``
+   * - 25 (R24 release)
+     - as run 24, commit e464f0d
+     - ``make signoff`` in a clean clone: whole run with the release bars SIGNOFF PASS, own checks and view checks
+       pass, exit code 0; release 1.1
+     - +46.0 (sign-off, SS)
+     - 0
+     - +6.1 (sign-off, FF)
+     - 3 tracks on 3 edges after repair
+     - 3,564 (3,007 clock tree, 552 global route, 5 ECO)
+     - 0 router markers, DRC pass
+     - 24,765
+     - ``r12-power-recovery.rst``
