@@ -26,17 +26,21 @@ foreach entry $::memory_clock_pins {
         set driver [$leaf_iterm getInst]
       }
     }
-    if {[in_tel $flop $tel_group] != $memory_tel || ($driver ne "" && [in_tel $driver $tel_group] != $memory_tel)} {
+    if {$driver eq "" || [in_tel $flop $tel_group] != $memory_tel || [in_tel $driver $tel_group] != $memory_tel} {
       continue
     }
     lassign [$flop getLocation] fx fy
     set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      puts "post cts: [$flop getName] of [$memory getName] is on a leaf of [[$driver getMaster] getName]"
+      incr distance 1000000000
+    }
     if {$best eq "" || $distance < [lindex $best 0]} {
       set best [list $distance $leaf]
     }
   }
   if {$best eq ""} {
-    set net [$block findNet $net_name]
+    error "post cts: no flop of [$memory getName]/[[$iterm getMTerm] getName] on a tree buffer's leaf"
   } else {
     set net [lindex $best 1]
   }
