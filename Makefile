@@ -77,7 +77,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 
 .PHONY: all synth floorplan place cts route final views eco signoff overload-estimate readme-picture timing eq check-floorplan \
   check-floorplan-case bump-sources check-bump-sources check-bump-sources-case early picture run-figures run-figures-case \
-  power-breakdown hold-breakdown clean FORCE
+  power-breakdown hold-breakdown clock-breakdown clock-breakdown-case clean FORCE
 all: place
 
 # Record a stage's inputs by content
@@ -409,6 +409,39 @@ hold-breakdown: power-breakdown
 	  HOLD_STRINGS=$(BREAKDOWN_DIR)/hold_strings.tsv HOLD_OUT=$(BREAKDOWN_DIR)/hold_ends.tsv \
 	  $(LAYOUT_RUN) scripts/hold_breakdown.tcl
 	$(PYTHON) scripts/hold_summary.py $(BREAKDOWN_DIR)/hold_ends.tsv
+
+# Clock tree of clk at the slow corner in func
+# The tree cells and sinks are timed with the whole run's parasitics, and the
+# summary splits each insertion delay at the sink's clock gate and adds the
+# run's power table and routed clock nets.
+CLOCK_DIR    := $(BREAKDOWN_DIR)/clock
+CLOCK_TABLES := $(CLOCK_DIR)/tree_cells.tsv $(CLOCK_DIR)/sinks.tsv
+CLOCK_POWER  ?= $(SIGNOFF_FULL)/power/instances.tsv
+
+$(CLOCK_TABLES) &: scripts/clock_breakdown.tcl $(SIGNOFF_FULL)/layout/final.def $(SIGNOFF_FULL)/parasitics/SS.spef
+	rm -rf $(CLOCK_DIR) && mkdir -p $(CLOCK_DIR)
+	CLOCK_LIBS="$(SYNTH_LIBS)" CLOCK_LEFS="$(SYNTH_LEFS)" CLOCK_DEF=$(SIGNOFF_FULL)/layout/final.def \
+	  CLOCK_SDC=constraints/kamakura_tsu_func.sdc CLOCK_SPEF=$(SIGNOFF_FULL)/parasitics/SS.spef \
+	  CLOCK_NAME=clk CLOCK_OUT=$(CLOCK_DIR) \
+	  $(LAYOUT_RUN) scripts/clock_breakdown.tcl 2>&1 | tee $(CLOCK_DIR)/timing.log
+	@grep -q "^clock breakdown: written to" $(CLOCK_DIR)/timing.log || \
+	  { echo "clock-breakdown: the timing of the tree did not finish"; rm -f $(CLOCK_TABLES); exit 1; }
+
+clock-breakdown: $(CLOCK_TABLES)
+	$(PYTHON) scripts/clock_summary.py --tables $(CLOCK_DIR) --power $(CLOCK_POWER) \
+	  --def $(SIGNOFF_FULL)/layout/final.def --out $(CLOCK_DIR) 2>&1 | tee $(CLOCK_DIR)/summary.txt
+
+# Show the clock breakdown failing on a power table without the tree's rows
+clock-breakdown-case: $(CLOCK_TABLES)
+	mkdir -p $(CHECK_DIR)
+	sed -f tests/cases/clock_power_no_tree.sed $(CLOCK_POWER) > $(CHECK_DIR)/clock_power_no_tree.tsv
+	if $(PYTHON) scripts/clock_summary.py --tables $(CLOCK_DIR) --power $(CHECK_DIR)/clock_power_no_tree.tsv \
+	  --def $(SIGNOFF_FULL)/layout/final.def --out $(CHECK_DIR)/clock_case 2>&1 | tee $(CHECK_DIR)/clock_case.log; then \
+	  echo "clock-breakdown-case: the power table without the tree passed"; exit 1; \
+	fi
+	grep -q "tree cells have no row in the power table" $(CHECK_DIR)/clock_case.log || \
+	  { echo "clock-breakdown-case: the power table without the tree failed for another reason"; exit 1; }
+	@echo "clock-breakdown-case: the power table without the tree failed, as it must"
 
 # Show the figures failing on a global-route log cut short
 run-figures-case:
