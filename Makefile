@@ -65,6 +65,7 @@ SYNTH_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 # flow/domain.tcl holds the fence and supply procedures that every stage sources.
 UPKEEP_SCRIPTS    := flow/domain.tcl flow/fence_upkeep.tcl flow/supply_upkeep.tcl
 PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/clamp_nets.tcl $(UPKEEP_SCRIPTS) flow/place_checks.tcl flow/write_placed.tcl
+PLACE_SCRIPTS     += flow/post_global_place.tcl flow/spares.tcl
 CTS_SCRIPTS       := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/clamp_nets.tcl $(UPKEEP_SCRIPTS)
 ROUTE_SCRIPTS     := flow/grt_layers.tcl flow/grt_repair.tcl flow/clamp_nets.tcl $(UPKEEP_SCRIPTS)
 LATER_SCRIPTS     := $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) flow/report_timing.tcl flow/eco.tcl flow/write_views.tcl

@@ -3,6 +3,11 @@
 # Connect the domain supplies where the cells now stand
 source $::env(KTSU_ROOT)/flow/supply_upkeep.tcl
 
+# List the spares
+source $::env(KTSU_ROOT)/flow/spares.tcl
+check_spares_fixed
+write_spare_list $::env(REPORTS_DIR)/spares.tsv
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set grid [expr {max(1, [[ord::get_db_tech] getManufacturingGrid])}]
@@ -36,10 +41,38 @@ if {$unmatched} {
 }
 
 # Check for unconstrained endpoints and unclocked registers
-if {[check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
-  puts "place checks: setup is clean"
+# The spare flops' clock pins are tied low, so they are the only unclocked register pins allowed.
+set setup_log $::env(REPORTS_DIR)/place_check_setup.log
+log_begin $setup_log
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+log_end
+set channel [open $setup_log]
+set gaps 0
+set spare_clocks 0
+set heading ""
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^Warning: (.*)$} $line -> heading]} {
+    if {![string match "*unclocked register*" $heading]} {
+      puts "place checks: $heading"
+      incr gaps
+    }
+  } elseif {[string match " *" $line] && [string trim $line] ne ""} {
+    if {[string match "*unclocked register*" $heading] && [regexp {^\s*spare_g[0-9]+_flop[0-9]+/CLK$} $line]} {
+      incr spare_clocks
+    } else {
+      puts "place checks: $heading [string trim $line]"
+      incr gaps
+    }
+  }
+}
+close $channel
+set spare_flops [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^spare_g[0-9]+_flop[0-9]+$}]]
+if {$gaps} {
+  place_fail "check_setup found $gaps gaps in the constraints"
+} elseif {$spare_clocks != $spare_flops} {
+  place_fail "check_setup listed $spare_clocks of the $spare_flops spare flop clocks as unclocked"
 } else {
-  place_fail "check_setup found gaps in the constraints"
+  puts "place checks: setup is clean but for $spare_clocks spare flop clocks tied low"
 }
 
 # Check the placement

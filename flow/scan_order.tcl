@@ -57,6 +57,9 @@ while {[gets $handle line] >= 0} {
   if {$inst eq "NULL"} {
     error "scan order: no instance $name"
   }
+  if {[string match spare_g* $name]} {
+    error "scan order: spare $name is listed on chain $index"
+  }
   dict lappend chains $index [list $inst $clock $domain]
 }
 close $handle

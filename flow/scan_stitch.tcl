@@ -229,7 +229,7 @@ proc lend_reset_flops {parts} {
 set groups [dict create]
 set flops 0
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} {
     continue
   }
   set clock [clock_source [$inst findITerm CLK]]
@@ -442,7 +442,7 @@ while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {![string match TIE* $master_name] && ![string match BUF* $master_name]} {
+    if {(![string match TIE* $master_name] && ![string match BUF* $master_name]) || [string match spare_g* [$inst getName]]} {
       continue
     }
     set output [$inst getFirstOutput]
