@@ -457,7 +457,7 @@ RTL_ARGS      := --rtl --rtl-form $(RTL_FORM) --top kamakura_tsu --yosys $(RTL_R
 SIGNOFF_REPORT ?= $(SIGNOFF_FULL)/report.json
 
 own-checks: check-tel-clamps check-slvt-share check-outline check-scan-shift check-reset-x check-teloff-x \
-  check-teloff-rail check-teloff-x-rtl
+  check-teloff-rail check-teloff-x-rtl check-spares
 
 check-scan-shift:
 	$(PYTHON) scripts/check_scan_shift.py $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_LEFS) $(SIM_ARGS) \
@@ -538,6 +538,40 @@ check-outline-case:
 
 check-drop:
 	$(PYTHON) scripts/drop_by_rail.py $(SIGNOFF_REPORT)
+
+# Spares of the layout against the spare list
+CHECK_SPARES ?= $(REPORTS)/spares.tsv
+
+.PHONY: check-spares check-spares-case
+
+check-spares:
+	$(PYTHON) scripts/check_spares.py $(CHECK_DEF) $(CHECK_SPARES) $(CHECK_LEFS) $(if $(CHECK_CHAINS),--chains $(CHECK_CHAINS))
+
+# Show the spare check failing on a spare moved and on a spare output connected
+# The small block of spares_small.py needs no layout, so CI runs it. Set the
+# SPARES_CASE_* variables to a real DEF and list to run the case on them.
+SPARES_CASE_DIR  := $(CHECK_DIR)/spares_case
+SPARES_CASE_DEF  ?= $(SPARES_CASE_DIR)/small.def
+SPARES_CASE_LIST ?= $(SPARES_CASE_DIR)/small_spares.tsv
+
+check-spares-case:
+	$(PYTHON) tests/cases/spares_small.py --out $(SPARES_CASE_DIR) $(CHECK_LEFS)
+	$(PYTHON) scripts/check_spares.py $(SPARES_CASE_DEF) $(SPARES_CASE_LIST) $(CHECK_LEFS)
+	sed -f tests/cases/spares_moved.sed $(SPARES_CASE_DEF) > $(SPARES_CASE_DIR)/moved.def
+	if $(PYTHON) scripts/check_spares.py $(SPARES_CASE_DIR)/moved.def $(SPARES_CASE_LIST) $(CHECK_LEFS) \
+	  2>&1 | tee $(SPARES_CASE_DIR)/moved.log; then \
+	  echo "check-spares-case: the moved spare passed"; exit 1; \
+	fi
+	grep -q "spare_g1_nand2 is at 2.160 2.160" $(SPARES_CASE_DIR)/moved.log || \
+	  { echo "check-spares-case: the moved spare failed for another reason"; exit 1; }
+	sed -f tests/cases/spares_output_used.sed $(SPARES_CASE_DEF) > $(SPARES_CASE_DIR)/output_used.def
+	if $(PYTHON) scripts/check_spares.py $(SPARES_CASE_DIR)/output_used.def $(SPARES_CASE_LIST) $(CHECK_LEFS) \
+	  2>&1 | tee $(SPARES_CASE_DIR)/output_used.log; then \
+	  echo "check-spares-case: the connected output passed"; exit 1; \
+	fi
+	grep -q "spare_g0_inv/Y is an output connected to PIN/rst_n on net rst_n" $(SPARES_CASE_DIR)/output_used.log || \
+	  { echo "check-spares-case: the connected output failed for another reason"; exit 1; }
+	@echo "check-spares-case: the moved spare and the connected output failed, as they must"
 
 # Cells, flops and clock gating of each unit in the synthesized netlist
 SIZE_NETLIST ?= $(NETLIST)
