@@ -461,7 +461,7 @@ own-checks: check-tel-clamps check-slvt-share check-outline check-scan-shift che
 
 check-scan-shift:
 	$(PYTHON) scripts/check_scan_shift.py $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_LEFS) $(SIM_ARGS) \
-	  --chains $(CHAIN_COUNT) --out $(CHECK_DIR)/scan_shift
+	  --chains $(CHAIN_COUNT) --out $(CHECK_DIR)/scan_shift $(if $(CHECK_SPARES),--spares $(CHECK_SPARES))
 
 check-reset-x:
 	$(PYTHON) scripts/check_four_state.py reset $(CHECK_NETLIST) $(CHECK_LEFS) $(SIM_ARGS) \

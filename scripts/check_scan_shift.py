@@ -2,13 +2,15 @@
 """Scan shift simulation of a stitched netlist.
 
 Usage: check_scan_shift.py NETLIST CHAIN_LIST LEF... --platform DIR --views DIR
-       --out DIR --sim COMMAND [--chains N] [--seconds S]
+       --out DIR --sim COMMAND [--chains N] [--seconds S] [--spares SPARE_LIST]
 
 Every chain is traced in the netlist from scan_in through its flops, in the
 order of the chain list, to scan_out, counting the inversions between them.
 The bench then shifts 0011 into every chain at once with scan_en high and the
 clamp pin high, checks each scan_out against the pattern after exactly the
-chain's length, and checks every flop's value after the last edge.
+chain's length, and checks every flop's value after the last edge. The spare
+flops of the spare list stay off the chains: each must be in the netlist and
+on no chain, and every other scan flop must be on one.
 
 Bad input, seen to fail: tests/cases/small_bad.v with small_bad.chains, whose
 chain 1 has a flop with scan enable tied low (make check-scan-shift
@@ -48,6 +50,24 @@ def read_chain_list(path):
     if not chains:
         raise CheckError(f"{path}: no chains")
     return chains
+
+
+def read_spare_flops(path):
+    """Instance names of the scan flops in a spare list."""
+    flops = set()
+    with open(path) as handle:
+        header = handle.readline().split()
+        if header[:4] != ["group", "instance", "kind", "cell"]:
+            raise CheckError(f"{path}: unexpected header {' '.join(header)}")
+        for number, line in enumerate(handle, start=2):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) < 4:
+                raise CheckError(f"{path}:{number}: cannot parse {line.strip()!r}")
+            if words[3].startswith("SDF"):
+                flops.add(words[1])
+    return flops
 
 
 def trace_to(netlist, net, expected):
@@ -111,6 +131,7 @@ def main():
     parser.add_argument("--sim", required=True)
     parser.add_argument("--chains", type=int, default=32)
     parser.add_argument("--seconds", type=int, default=1200)
+    parser.add_argument("--spares", help="spare list, whose flops stay off the chains")
     args = parser.parse_args()
 
     need_file(CHECK, args.netlist)
@@ -148,8 +169,20 @@ def main():
         found, inverted[chain], out_inverted[chain] = trace_chain(netlist, chain, flops)
         problems += found
     listed = {flop for flops in chains.values() for flop in flops}
+    spare_flops = set()
+    if args.spares:
+        try:
+            spare_flops = read_spare_flops(need_file(CHECK, args.spares))
+        except CheckError as error:
+            fail(CHECK, str(error))
+        for flop in sorted(spare_flops):
+            if flop not in netlist.cells:
+                problems.append(f"spare flop {flop} is not in the netlist")
+            elif flop in listed:
+                problems.append(f"spare flop {flop} is on a chain")
+        print(f"{CHECK}: {len(spare_flops)} spare flops from {args.spares} stay off the chains", flush=True)
     unlisted = [name for name, (cell_type, _) in netlist.cells.items()
-                if cell_type.startswith("SDF") and name not in listed]
+                if cell_type.startswith("SDF") and name not in listed and name not in spare_flops]
     if unlisted:
         problems.append(f"{len(unlisted)} scan flops are on no chain, first {unlisted[0]}")
     flop_count = sum(len(flops) for flops in chains.values())
