@@ -212,7 +212,7 @@ VIEW_MODES     := func teloff shift
 VIEW_SESSION   := $(addprefix $(VIEW_DIR)/kamakura_tsu,.lef .v _supplies.v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib \
                     _$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 VIEW_TELOFF    := $(VIEW_DIR)/kamakura_tsu_teloff_sim.log $(VIEW_DIR)/kamakura_tsu_teloff_summary.txt
-VIEW_FILES     := $(VIEW_SESSION) $(VIEW_TELOFF) $(addprefix $(VIEW_DIR)/kamakura_tsu,.gds .upf _ir.tsv)
+VIEW_FILES     := $(VIEW_SESSION) $(VIEW_TELOFF) $(addprefix $(VIEW_DIR)/kamakura_tsu,.gds .upf _ir.tsv _spares.tsv)
 
 # Take the layout as final and eco left it
 # The final files are named by their absolute paths, which have no rule, so
@@ -270,6 +270,15 @@ $(VIEW_TELOFF) &: $(VIEW_LAYOUT) scripts/check_four_state.py tests/gate/teloff_x
 	{ grep -v '^teloff x: ERROR ' $(VIEW_DIR)/teloff_x.out; \
 	  echo "teloff x: $$(grep -c '^teloff x: ERROR ' $(VIEW_DIR)/teloff_x.out || true) ERROR lines left out, listed in the simulation log"; \
 	} > $(VIEW_DIR)/kamakura_tsu_teloff_summary.txt
+
+# Spare list, once the final layout holds every spare at its place
+SPARE_LIST := $(REPORTS)/spares.tsv
+
+$(VIEW_DIR)/kamakura_tsu_spares.tsv: $(VIEW_LAYOUT) scripts/check_spares.py
+	rm -f $@
+	@test -s $(SPARE_LIST) || { echo "views: no spare list $(SPARE_LIST), run make place first"; exit 1; }
+	$(PYTHON) scripts/check_spares.py $(FINAL_DEF) $(SPARE_LIST) $(CHECK_LEFS) --chains $(SCAN_CHAINS)
+	mkdir -p $(VIEW_DIR) && cp $(SPARE_LIST) $@
 
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
@@ -540,7 +549,7 @@ check-drop:
 	$(PYTHON) scripts/drop_by_rail.py $(SIGNOFF_REPORT)
 
 # Spares of the layout against the spare list
-CHECK_SPARES ?= $(REPORTS)/spares.tsv
+CHECK_SPARES ?= $(SPARE_LIST)
 
 .PHONY: check-spares check-spares-case
 
