@@ -73,6 +73,9 @@ threads.
    * - Power-off simulation
      - ``kamakura_tsu_teloff_sim.log``, ``kamakura_tsu_teloff_summary.txt``
      - The four-state run of the final netlist with the telemetry rail off, and its summary lines
+   * - Spare list
+     - ``kamakura_tsu_spares.tsv``
+     - Every spare cell with its group, kind, cell, domain and place, checked against the final layout
 
 On R24 each corner's parasitics take 177 MB, the netlist with supplies 31 MB, the netlist 15 MB, each timing model
 6.1 MB, each mode's constraints 0.9 MB and the abstract 0.34 MB.
@@ -538,6 +541,52 @@ In shift mode (``kamakura_tsu_shift.sdc``) ``scan_en`` is held at 1, both clocks
 40% of the period each way. ``VDD_TEL`` must be on, and shift forces the clamp off so that the domain's chains are
 never cut. In the functional modes ``scan_en`` is held at 0 and the ``clk`` chains' ports get 10% of the period.
 
+Spare cells and metal-only fixes
+================================
+
+The block carries 57 groups of spare cells in its base layers, 45 on ``VDD`` and 12 inside ``PD_TEL`` on
+``VDD_TEL``, so that a late fix can be made in metal only. Every group holds the same 18 RVT spares: an inverter, a
+buffer, 2- and 3-input NAND and NOR, 2-input AND and OR, AOI21, OAI21, XOR, XNOR, an ``AO22x1`` as 2:1 select, two
+``SDFHx1`` scan flops, an ``ICGx1`` clock gate and a tie-high and a tie-low cell. Every point of a standard-cell row
+lies within 40 um (Manhattan) of a group of its own domain. The specification gives the grid and the kinds.
+
+.. list-table:: Columns of ``kamakura_tsu_spares.tsv``
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Column
+     - Contents
+   * - ``group``
+     - Group number N
+   * - ``instance``
+     - Instance name, ``spare_g<N>_<kind>``
+   * - ``kind``
+     - ``inv``, ``buf``, ``nand2``, ``nand3``, ``nor2``, ``nor3``, ``and2``, ``or2``, ``aoi21``, ``oai21``,
+       ``xor2``, ``xnor2``, ``mux2``, ``flop1``, ``flop2``, ``icg``, ``tiehi`` or ``tielo``
+   * - ``cell``
+     - Kit cell
+   * - ``domain``
+     - ``PD_MAIN`` (on ``VDD``) or ``PD_TEL`` (on ``VDD_TEL``)
+   * - ``x_um``, ``y_um``, ``orient``
+     - Lower left corner of the placed cell and its orientation, as in the DEF
+
+A spare's inputs, the clock pins included, are tied low by its group's own tie cell, ``spare_g<N>_input_tie`` on net
+``spare_g<N>_low``, which is not a spare. Its outputs are open. No spare flop is on a scan chain.
+
+To make a fix:
+
+#. Find the nearest group of the right domain in the spare list. A fix inside the telemetry logic uses a
+   ``PD_TEL`` group, and every other fix a ``PD_MAIN`` group, because a cell on the wrong rail would carry an
+   unclamped value when ``VDD_TEL`` is off.
+#. Take each input that the fix uses off the group's tie net and wire it. Leave the unused inputs on the tie.
+#. Connect the output to its loads. A spare flop or clock gate that takes a clock joins a leaf net of the clock
+   tree near it.
+#. Route the changed nets in metal only, with every cell and the base layers unchanged.
+#. Take the used spares off the spare list, so that the list keeps the free spares of each kind, and run
+   ``make check-spares`` on the fixed layout against it.
+
+A spare flop that a fix uses stays off the chains unless the fix also threads it in, so its register is not scanned.
+
 Copies
 ======
 
@@ -572,3 +621,4 @@ What was not checked
 * The UPF was not read by a power-aware tool. The clamps it declares were checked in the netlist, and the domain's
   supply in the netlist with supplies.
 * The drop, power and memory timing rest on the estimated memory views above.
+* No metal-only fix was made with the spares here, so the procedure above was not tried on the layout.

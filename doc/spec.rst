@@ -812,6 +812,13 @@ clamp. Each chain ends on a flop with a reset, so that every ``scan_out`` is
 known after reset, and no chain ends on a synchronizer's first stage. Shift
 needs ``VDD_TEL`` on. The flop count of each chain is set at RTL freeze.
 
+The 114 spare flops (see Spare cells) are not scanned. Their clock, data,
+scan enable and scan input are tied low, so shift could load and read nothing
+useful in them, and a chain through a spare flop would tie its scan input and
+output to its neighbours, so that a fix taking it into use would have to
+rethread the chain in metal as well. The scan shift check takes them from the
+spare list and requires each to be on no chain.
+
 The kit's scan flop has only an inverted output, and each chain links that
 output to the scan input of the next flop, so the data is inverted at every
 flop. A chain of N flops returns its input N cycles later, inverted when N is
@@ -864,7 +871,8 @@ The outline stays fixed after RTL freeze. Layout R23 of release 1.0 met 48%
 with 48.33% of the core after its ECO, and that stays the outline's record.
 Release 1.1 recovered cells, chiefly hold buffers, and so utilization fell in
 the same outline from 48.33% to 46.60% (layout R24, by the own check). No
-cell was added to fill the core. The outline check holds the die and core to
+cell was added to fill the core. The spare cells then added 0.24 points, and
+the first layout with them read 47.00% before its ECO round. The outline check holds the die and core to
 the frozen outline and the 2:1 aspect, reports the utilization beside the
 freeze figure, and fails when utilization rises above 48.5%, since the
 outline would then be too small.
@@ -993,6 +1001,108 @@ The realigner's shift selects fan out across 512 bits. The shift select is
 computed one cycle ahead and registered in copies, each driving at most 64
 data bits, and the statistics bus crosses over the memory columns, away from
 the read side where those wires run.
+
+Spare cells
+-----------
+
+Spare cells are placed in the base layers so that a late fix can be made in
+metal only. They stand in groups, and every group holds the cells that a small
+functional fix needs, all RVT and of at least unit drive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Kind
+     - Cell
+     - Use
+   * - ``inv``, ``buf``
+     - ``INVx1``, ``BUFx2``
+     - inversion, repowering
+   * - ``nand2``, ``nand3``, ``nor2``, ``nor3``
+     - ``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``NOR3x1``
+     - inverting gates
+   * - ``and2``, ``or2``
+     - ``AND2x2``, ``OR2x2``
+     - non-inverting gates
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1``, ``OAI21x1``
+     - AND-OR-invert and OR-AND-invert
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x1``, ``XNOR2x1``
+     - compare and parity
+   * - ``mux2``
+     - ``AO22x1``
+     - 2:1 select, with the select on one AND pair and its complement on the
+       other, because the kit has no multiplexer
+   * - ``flop1``, ``flop2``
+     - ``SDFHx1``
+     - registers, the scan flop that the design uses
+   * - ``icg``
+     - ``ICGx1``
+     - clock gate, as the design uses
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - constants
+
+All cells carry the suffix ``_ASAP7_75t_R``. A group holds 18 spares in a
+block of four rows, 2.808 um wide, and its instances are named
+``spare_g<N>_<kind>``. Every input of the group's spares, the clock pins of
+the flops and of the clock gate included, is tied low by a ``TIELOx1`` of its
+own (``spare_g<N>_input_tie`` on net ``spare_g<N>_low``), which is not a spare.
+Every output is left open, the spare tie cells' outputs too. No spare is on a
+scan chain or a clock net.
+
+Each domain has its own grid of groups. The main grid has 9 x 5 points over the
+core, a pitch of 38.760 x 34.668 um, and its groups are on ``VDD``. The
+``PD_TEL`` grid has 6 x 2 points over the fence, a pitch of 33.120 x 39.825
+um, and its groups are members of the domain, so they are on ``VDD_TEL``. Each
+group is centred on its grid point. Where the block has no free rows of the
+group's domain there, a group moves to the nearest free block of that
+domain. A memory with its 2.16 um halo, a pin channel, the rows cut between the
+domains, the other domain, a fence of other logic and another group are not
+free. The main grid points that fall inside ``PD_TEL`` therefore move to the
+record strip, to the rows north of ``CLAMP_NORTH`` and to the bands on either
+side of the domain, and the points on the beat-buffer columns move around them.
+
+Every point of a standard-cell row must lie within 40 um of the centre of a
+group of its own domain. Distance is Manhattan, because a fix is routed in x
+and y, and it is taken from the row edge farther from the group. Away from the
+edges the farthest point of a row lies half a pitch from a group in both
+directions, which is 19.38 + 17.33 = 36.7 um on the main grid and 16.56 +
+19.91 = 36.5 um on the ``PD_TEL`` grid. The rest of the 40 um is left for the
+groups that move.
+
+The groups are created after the first global placement, once the scan chains
+are stitched, since the stitch removes every tie and buffer without loads.
+They are placed on free sites at once and fixed there, and they and their tie
+nets are set ``dont_touch``, so that no repair, legalization or ECO step
+resizes, moves, removes or reuses them. On the router in use a ``dont_touch``
+flop does not stop the clock tree step. The placement checks allow exactly the
+spare flops' clock pins as unclocked register pins. The flow lists every spare
+with its group, kind, cell, domain and place (``spares.tsv`` in the placement
+reports), and the hand-off views carry that list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Spares, first layout with them
+     - Main
+     - ``PD_TEL``
+   * - Groups, of them moved over 1 um from their grid point
+     - 45, 25
+     - 12, 4
+   * - Spares
+     - 810
+     - 216
+   * - Farthest row point from a group, placed and final
+     - 37.3 um
+     - 36.9 um
+
+The 1,026 spares take 147.10 um2, 0.89% of the placed standard cells (16,533.1
+um2) and 0.84% of the final ones (17,474.2 um2), and their 57 ties 2.49 um2
+more. They add 0.24 points to the utilization of the frozen core.
 
 Pins
 ----
