@@ -351,7 +351,7 @@ FINAL_GROWTH := 1.25
 
 check-floorplan: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) CHECK_NETLIST=$(NETLIST) CHECK_CONFIG="flow/config.mk flow/late_stages.mk" \
-	CHECK_FINAL_GROWTH=$(FINAL_GROWTH) \
+	CHECK_FINAL_GROWTH=$(FINAL_GROWTH) CHECK_SPARES=$(CHECK_SPARES) \
 	CHECK_LEFS="$(SYNTH_LEFS)" openroad -exit -no_init scripts/check_floorplan.tcl
 
 # Show the check failing on a bad layout

@@ -131,10 +131,17 @@ if {![info exists ::env(CHECK_FINAL_GROWTH)]} {
   exit 1
 }
 set growth $::env(CHECK_FINAL_GROWTH)
-set grown_area [expr {$growth * ($netlist_area - $macro_area) + $macro_area}]
+# The spare cells and their ties come after synthesis and do not grow
+set spare_area 0.0
+foreach inst $cells {
+  if {[string match spare_g* [$inst getName]]} {
+    set spare_area [expr {$spare_area + [box_area [$inst getBBox]]}]
+  }
+}
+set grown_area [expr {$growth * ($netlist_area - $macro_area) + $macro_area + $spare_area}]
 set outline_utilization [expr {100.0 * $grown_area / $core_area}]
-puts [format "check: synthesized %d cells and macros, %.1f um2 (macros %.1f um2), core %.1f um2" \
-  $netlist_cells $netlist_area $macro_area $core_area]
+puts [format "check: synthesized %d cells and macros, %.1f um2 (macros %.1f um2), spares %.1f um2, core %.1f um2" \
+  $netlist_cells $netlist_area $macro_area $spare_area $core_area]
 puts [format "check: utilization %.1f%% at the outline with cell growth %s, %.1f%% placed" $outline_utilization $growth \
   [expr {100.0 * ($placed_area + $macro_area) / $core_area}]]
 # The outline is frozen, so recovered cells may leave it emptier, never fuller
@@ -380,9 +387,31 @@ proc clock_source {iterm} {
   return ""
 }
 
+# Read the spare flops, which stay off the chains
+set spare_flops [dict create]
+if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
+  if {![file readable $::env(CHECK_SPARES)]} {
+    puts "check: FAIL cannot read $::env(CHECK_SPARES)"
+    exit 1
+  }
+  set channel [open $::env(CHECK_SPARES)]
+  gets $channel header
+  if {[lrange [split $header \t] 0 3] ne {group instance kind cell}} {
+    puts "check: FAIL $::env(CHECK_SPARES) has the header '$header'"
+    exit 1
+  }
+  while {[gets $channel line] >= 0} {
+    set fields [split $line \t]
+    if {[string match SDFH* [lindex $fields 3]]} {
+      dict set spare_flops [lindex $fields 1] 1
+    }
+  }
+  close $channel
+}
+
 set scan_flops 0
 foreach inst $cells {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $spare_flops [$inst getName]]} {
     incr scan_flops
   }
 }
@@ -470,6 +499,16 @@ for {set index 0} {$index < $chain_count} {incr index} {
     fail "chain $index ends on the synchronizer stage [$last getName]"
   }
   puts "check: chain $index, $length flops on $clocks in $domains, ends at [$last getName]"
+}
+foreach name [dict keys $spare_flops] {
+  if {[$block findInst $name] eq "NULL"} {
+    fail "spare flop $name is not in the layout"
+  } elseif {[dict exists $stitched $name]} {
+    fail "spare flop $name is on a chain"
+  }
+}
+if {[dict size $spare_flops]} {
+  puts "check: [dict size $spare_flops] spare flops stay off the chains"
 }
 if {[dict size $stitched] != $scan_flops} {
   fail "[expr {$scan_flops - [dict size $stitched]}] of $scan_flops scan flops are on no chain"
