@@ -2,7 +2,7 @@
 
 source $::env(KTSU_ROOT)/flow/domain.tcl
 
-# Kinds of a group, packed four rows high
+# Kinds of a group and its input tie, packed four rows high
 # The kit has no 2:1 multiplexer, so AO22x1 stands in, with the select and
 # its complement on the two AND pairs.
 set ::spare_rows {
