@@ -304,3 +304,14 @@ it.
      - 0 router markers, DRC pass
      - 24,765
      - ``r12-power-recovery.rst``
+   * - 26 (spares)
+     - as run 25, flow with spare cells
+     - ``make final`` without an ECO round; own checks pass; sign-off parasitics, slack and electrical pass
+     - +51.8 (sign-off, SS)
+     - 0
+     - +3.9 (sign-off, FF)
+     - 2 tracks on 2 edges after repair
+     - 3,991 (3,722 clock tree, 269 global route)
+     - 0 router markers
+     - 24,765
+     - ``r13-spare-cells.rst``
