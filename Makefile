@@ -64,7 +64,8 @@ SYNTH_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 # Scripts by stage
 # flow/domain.tcl holds the fence and supply procedures that every stage sources.
 UPKEEP_SCRIPTS    := flow/domain.tcl flow/fence_upkeep.tcl flow/supply_upkeep.tcl
-PLACE_SCRIPTS     := flow/post_global_place.tcl flow/scan_stitch.tcl flow/gate_clones.tcl flow/clamp_nets.tcl $(UPKEEP_SCRIPTS) flow/place_checks.tcl flow/write_placed.tcl
+PLACE_SCRIPTS     := flow/post_global_place.tcl flow/scan_stitch.tcl flow/gate_clones.tcl flow/spares.tcl flow/clamp_nets.tcl \
+                     $(UPKEEP_SCRIPTS) flow/place_checks.tcl flow/write_placed.tcl
 CTS_SCRIPTS       := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/clamp_nets.tcl $(UPKEEP_SCRIPTS)
 ROUTE_SCRIPTS     := flow/grt_layers.tcl flow/grt_repair.tcl flow/clamp_nets.tcl $(UPKEEP_SCRIPTS)
 LATER_SCRIPTS     := $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) flow/report_timing.tcl flow/eco.tcl flow/write_views.tcl
@@ -211,7 +212,7 @@ VIEW_MODES     := func teloff shift
 VIEW_SESSION   := $(addprefix $(VIEW_DIR)/kamakura_tsu,.lef .v _supplies.v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib \
                     _$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 VIEW_TELOFF    := $(VIEW_DIR)/kamakura_tsu_teloff_sim.log $(VIEW_DIR)/kamakura_tsu_teloff_summary.txt
-VIEW_FILES     := $(VIEW_SESSION) $(VIEW_TELOFF) $(addprefix $(VIEW_DIR)/kamakura_tsu,.gds .upf _ir.tsv)
+VIEW_FILES     := $(VIEW_SESSION) $(VIEW_TELOFF) $(addprefix $(VIEW_DIR)/kamakura_tsu,.gds .upf _ir.tsv _spares.tsv)
 
 # Take the layout as final and eco left it
 # The final files are named by their absolute paths, which have no rule, so
@@ -269,6 +270,15 @@ $(VIEW_TELOFF) &: $(VIEW_LAYOUT) scripts/check_four_state.py tests/gate/teloff_x
 	{ grep -v '^teloff x: ERROR ' $(VIEW_DIR)/teloff_x.out; \
 	  echo "teloff x: $$(grep -c '^teloff x: ERROR ' $(VIEW_DIR)/teloff_x.out || true) ERROR lines left out, listed in the simulation log"; \
 	} > $(VIEW_DIR)/kamakura_tsu_teloff_summary.txt
+
+# Spare list, once the final layout holds every spare at its place
+SPARE_LIST := $(REPORTS)/spares.tsv
+
+$(VIEW_DIR)/kamakura_tsu_spares.tsv: $(VIEW_LAYOUT) scripts/check_spares.py
+	rm -f $@
+	@test -s $(SPARE_LIST) || { echo "views: no spare list $(SPARE_LIST), run make place first"; exit 1; }
+	$(PYTHON) scripts/check_spares.py $(FINAL_DEF) $(SPARE_LIST) $(CHECK_LEFS) --chains $(SCAN_CHAINS)
+	mkdir -p $(VIEW_DIR) && cp $(SPARE_LIST) $@
 
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
@@ -341,7 +351,7 @@ FINAL_GROWTH := 1.25
 
 check-floorplan: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) CHECK_NETLIST=$(NETLIST) CHECK_CONFIG="flow/config.mk flow/late_stages.mk" \
-	CHECK_FINAL_GROWTH=$(FINAL_GROWTH) \
+	CHECK_FINAL_GROWTH=$(FINAL_GROWTH) CHECK_SPARES=$(CHECK_SPARES) \
 	CHECK_LEFS="$(SYNTH_LEFS)" openroad -exit -no_init scripts/check_floorplan.tcl
 
 # Show the check failing on a bad layout
@@ -489,11 +499,11 @@ RTL_ARGS      := --rtl --rtl-form $(RTL_FORM) --top kamakura_tsu --yosys $(RTL_R
 SIGNOFF_REPORT ?= $(SIGNOFF_FULL)/report.json
 
 own-checks: check-tel-clamps check-slvt-share check-outline check-scan-shift check-reset-x check-teloff-x \
-  check-teloff-rail check-teloff-x-rtl
+  check-teloff-rail check-teloff-x-rtl check-spares
 
 check-scan-shift:
 	$(PYTHON) scripts/check_scan_shift.py $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_LEFS) $(SIM_ARGS) \
-	  --chains $(CHAIN_COUNT) --out $(CHECK_DIR)/scan_shift
+	  --chains $(CHAIN_COUNT) --out $(CHECK_DIR)/scan_shift $(if $(CHECK_SPARES),--spares $(CHECK_SPARES))
 
 check-reset-x:
 	$(PYTHON) scripts/check_four_state.py reset $(CHECK_NETLIST) $(CHECK_LEFS) $(SIM_ARGS) \
@@ -570,6 +580,40 @@ check-outline-case:
 
 check-drop:
 	$(PYTHON) scripts/drop_by_rail.py $(SIGNOFF_REPORT)
+
+# Spares of the layout against the spare list
+CHECK_SPARES ?= $(SPARE_LIST)
+
+.PHONY: check-spares check-spares-case
+
+check-spares:
+	$(PYTHON) scripts/check_spares.py $(CHECK_DEF) $(CHECK_SPARES) $(CHECK_LEFS) $(if $(CHECK_CHAINS),--chains $(CHECK_CHAINS))
+
+# Show the spare check failing on a spare moved and on a spare output connected
+# The small block of spares_small.py needs no layout, so CI runs it. Set the
+# SPARES_CASE_* variables to a real DEF and list to run the case on them.
+SPARES_CASE_DIR  := $(CHECK_DIR)/spares_case
+SPARES_CASE_DEF  ?= $(SPARES_CASE_DIR)/small.def
+SPARES_CASE_LIST ?= $(SPARES_CASE_DIR)/small_spares.tsv
+
+check-spares-case:
+	$(PYTHON) tests/cases/spares_small.py --out $(SPARES_CASE_DIR) $(CHECK_LEFS)
+	$(PYTHON) scripts/check_spares.py $(SPARES_CASE_DEF) $(SPARES_CASE_LIST) $(CHECK_LEFS)
+	sed -f tests/cases/spares_moved.sed $(SPARES_CASE_DEF) > $(SPARES_CASE_DIR)/moved.def
+	if $(PYTHON) scripts/check_spares.py $(SPARES_CASE_DIR)/moved.def $(SPARES_CASE_LIST) $(CHECK_LEFS) \
+	  2>&1 | tee $(SPARES_CASE_DIR)/moved.log; then \
+	  echo "check-spares-case: the moved spare passed"; exit 1; \
+	fi
+	grep -q "spare_g1_nand2 is at 2.160 2.160" $(SPARES_CASE_DIR)/moved.log || \
+	  { echo "check-spares-case: the moved spare failed for another reason"; exit 1; }
+	sed -f tests/cases/spares_output_used.sed $(SPARES_CASE_DEF) > $(SPARES_CASE_DIR)/output_used.def
+	if $(PYTHON) scripts/check_spares.py $(SPARES_CASE_DIR)/output_used.def $(SPARES_CASE_LIST) $(CHECK_LEFS) \
+	  2>&1 | tee $(SPARES_CASE_DIR)/output_used.log; then \
+	  echo "check-spares-case: the connected output passed"; exit 1; \
+	fi
+	grep -q "spare_g0_inv/Y is an output connected to PIN/rst_n on net rst_n" $(SPARES_CASE_DIR)/output_used.log || \
+	  { echo "check-spares-case: the connected output failed for another reason"; exit 1; }
+	@echo "check-spares-case: the moved spare and the connected output failed, as they must"
 
 # Cells, flops and clock gating of each unit in the synthesized netlist
 SIZE_NETLIST ?= $(NETLIST)
