@@ -456,7 +456,7 @@ RTL_ARGS      := --rtl --rtl-form $(RTL_FORM) --top kamakura_tsu --yosys $(RTL_R
 SIGNOFF_REPORT ?= $(SIGNOFF_FULL)/report.json
 
 own-checks: check-tel-clamps check-slvt-share check-outline check-scan-shift check-reset-x check-teloff-x \
-  check-teloff-rail check-teloff-x-rtl
+  check-teloff-rail check-teloff-x-rtl check-port-buffers
 
 check-scan-shift:
 	$(PYTHON) scripts/check_scan_shift.py $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_LEFS) $(SIM_ARGS) \
@@ -537,6 +537,34 @@ check-outline-case:
 
 check-drop:
 	$(PYTHON) scripts/drop_by_rail.py $(SIGNOFF_REPORT)
+
+# One buffer at every port, with the ports that stand otherwise listed in PORT_EXEMPT
+.PHONY: check-port-buffers check-port-buffers-case
+PORT_EXEMPT   ?= scripts/check_port_buffers.toml
+PORT_CASE_DIR := $(CHECK_DIR)/port_buffers_case
+
+check-port-buffers:
+	$(PYTHON) scripts/check_port_buffers.py $(CHECK_NETLIST) $(CHECK_LEFS) --exempt $(PORT_EXEMPT) \
+	  $(if $(CHECK_DEF),--def $(CHECK_DEF))
+
+# Show the check failing on a port with two buffers and on a port driven by a delay cell
+# Both bad netlists are edits of a small one, which must pass first.
+check-port-buffers-case:
+	mkdir -p $(PORT_CASE_DIR)
+	$(PYTHON) scripts/check_port_buffers.py tests/cases/port_buffers_small.v $(CHECK_LEFS) \
+	  --exempt tests/cases/port_buffers_small.toml
+	for fault in two delay; do \
+	  sed -f tests/cases/port_buffers_$$fault.sed tests/cases/port_buffers_small.v > $(PORT_CASE_DIR)/$$fault.v; \
+	  if $(PYTHON) scripts/check_port_buffers.py $(PORT_CASE_DIR)/$$fault.v $(CHECK_LEFS) \
+	    --exempt tests/cases/port_buffers_small.toml 2>&1 | tee $(PORT_CASE_DIR)/$$fault.log; then \
+	    echo "check-port-buffers-case: the port with the $$fault fault passed"; exit 1; \
+	  fi; \
+	done
+	grep -q "output q\[1\] has two buffers, q1_second (BUFx4) and q1_buffer (BUFx2)" $(PORT_CASE_DIR)/two.log || \
+	  { echo "check-port-buffers-case: the port with two buffers failed for another reason"; exit 1; }
+	grep -q "output q\[0\] is driven by delay cell q0_buffer (HB1xp67)" $(PORT_CASE_DIR)/delay.log || \
+	  { echo "check-port-buffers-case: the port driven by a delay cell failed for another reason"; exit 1; }
+	@echo "check-port-buffers-case: the port with two buffers and the port driven by a delay cell failed, as they must"
 
 # Cells, flops and clock gating of each unit in the synthesized netlist
 SIZE_NETLIST ?= $(NETLIST)

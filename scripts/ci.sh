@@ -76,6 +76,7 @@ step check-floorplan 1 place make "${placed_old[@]}" check-floorplan
 step bump-sources 1 place make "${placed_old[@]}" check-bump-sources
 step tel-clamps 1 place make check-tel-clamps
 step slvt-share 1 place make check-slvt-share
+step port-buffers 1 place make check-port-buffers
 
 # Memory views, rebuilt and compared with the committed ones
 views_rebuilt=build/ci/views-rebuilt
@@ -95,6 +96,7 @@ step teloff-rail-case 2 - make check-teloff-rail-case CHECK_DIR=build/ci/teloff-
 step run-figures-case 1 - make run-figures-case CHECK_DIR=build/ci/run-figures-case
 step teloff-x-rtl-case 2 - make check-teloff-x-rtl-case CHECK_DIR=build/ci/teloff-x-rtl-case
 step unit-sizes-case 1 - make unit-sizes-case
+step port-buffers-case 1 - make check-port-buffers-case CHECK_DIR=build/ci/port-buffers-case
 
 passed=0
 failed=0
