@@ -58,6 +58,10 @@ export PDN_TCL            ?= $(KTSU_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL        = $(KTSU_ROOT)/flow/pdn_join.tcl
 
 # Placement
+# Every port gets one BUFx4 at global placement. Left to choose, placement takes
+# the smallest buffer, which is the delay cell HB1xp67 once the delay cells are
+# let in. The size is derived in the integration notes (Port buffers).
+export BUFFER_PORTS_ARGS     = -buffer_cell BUFx4_ASAP7_75t_R
 export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1

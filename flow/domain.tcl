@@ -54,8 +54,13 @@ proc connect_tel_supply {} {
     } else {
       set net $vdd
     }
+    # Lift dont_touch for the supply pin alone
+    # The port buffers are dont_touch, which would also refuse their new rail.
     if {[$iterm getNet] ne $net} {
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $iterm connect $net
+      $inst setDoNotTouch $kept
       incr moved
     }
   }

@@ -68,6 +68,18 @@ proc output_net {block inst} {
   return $net
 }
 
+# Place a new port buffer on the core edge next to its pin
+# Its port net stays dont_touch from here on, so repair could never shorten it.
+proc beside_pin {bterm master} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  return [list $x $y]
+}
+
 proc port_x {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -263,6 +275,12 @@ foreach key [dict keys $groups] {
   }
 }
 
+# Buffer scan ports with the cell that placement put at the other ports
+set port_buffer [$db findMaster [lindex $::env(BUFFER_PORTS_ARGS) end]]
+if {$port_buffer eq "NULL"} {
+  error "scan stitch: no port buffer cell in BUFFER_PORTS_ARGS ($::env(BUFFER_PORTS_ARGS))"
+}
+
 set chain_file [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $chain_file "chain\tposition\tinstance\tclock\tdomain"
 set tie_fixes 0
@@ -340,10 +358,10 @@ foreach entry $plan {
       set previous [odb::dbNet_create $block "scan_in\[$index\]"]
       $scan_in connect $previous
     }
-    # Buffer the port, beside the chain's first flop
-    # Every switching port meets a buffer, and the buffer's delay pads hold on the first flop.
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$index"]
-    $buffer setLocation {*}[[lindex $order 0 0] getLocation]
+    # Buffer the port at its pin
+    # Every switching port meets a buffer, and the wire on to the first flop pads its hold.
+    set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$index"]
+    $buffer setLocation {*}[beside_pin $scan_in $port_buffer]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $previous
     set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
@@ -404,8 +422,8 @@ foreach entry $plan {
         $clamp_output disconnect
         set clamped [odb::dbNet_create $block "scan_out_clamped_$index"]
         $clamp_output connect $clamped
-        set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$index"]
-        $buffer setLocation {*}[$driver_inst getLocation]
+        set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
+        $buffer setLocation {*}[beside_pin $port $port_buffer]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $clamped
         [$buffer findITerm Y] connect $port_net
@@ -415,8 +433,8 @@ foreach entry $plan {
       $sink connect $previous
     } elseif {[string match TIE* $driver_master]} {
       if {$sink eq $port} {
-        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
-        $buffer setLocation {*}[$last_inst getLocation]
+        set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
+        $buffer setLocation {*}[beside_pin $port $port_buffer]
         $buffer setPlacementStatus PLACED
         $driver disconnect
         [$buffer findITerm Y] connect $net
@@ -465,3 +483,82 @@ puts "scan stitch: $dead unloaded ties and buffers removed"
 
 # Connect the new buffers' supplies
 global_connect
+
+# Keep each port's buffer as it stands
+# Repair would otherwise resize a port buffer into a delay cell, remove it or
+# rebuild it as two inverters, and hold repair and repair_design would put a
+# second cell on the port net. Both the port net and its buffer stay
+# dont_touch through the ECO, so hold padding lands behind the buffer.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set kept 0
+set restored 0
+set doubled {}
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  set master_name [[[[lindex $iterms 0] getInst] getMaster] getName]
+  if {[llength $iterms] == 1 && [string match TIE* $master_name]} {
+    continue
+  }
+  set side [expr {[$bterm getIoType] eq "INPUT" ? "isInputSignal" : "isOutputSignal"}]
+
+  # Restore a port buffer that timing-driven placement made a delay cell
+  if {[llength $iterms] == 1 && [string match HB* $master_name] && [[lindex $iterms 0] $side]} {
+    [[lindex $iterms 0] getInst] swapMaster $port_buffer
+    set master_name [$port_buffer getName]
+    incr restored
+  }
+  if {[llength $iterms] != 1 || ![string match BUFx* $master_name] || ![[lindex $iterms 0] $side]} {
+    lappend unbuffered [$bterm getName]
+    continue
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
+  incr kept
+
+  # Find a buffer that timing-driven placement put behind the port buffer alone
+  set inner [[$buffer findITerm [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]] getNet]
+  if {$inner eq "NULL" || [llength [$inner getBTerms]] || [llength [$inner getITerms]] != 2} {
+    continue
+  }
+  foreach iterm [$inner getITerms] {
+    set other [$iterm getInst]
+    if {$other ne $buffer && [regexp {^(BUF|HB)} [[$other getMaster] getName]] && ![$other isDoNotTouch]} {
+      lappend doubled [$other getName]
+    }
+  }
+}
+puts "scan stitch: $kept port buffers kept as they are, $restored of them restored from delay cells"
+
+# Take those second buffers out
+# An empty or unmatched name would make remove_buffers strip every buffer in
+# the design, so the names are plain and the count is checked.
+if {[llength $doubled]} {
+  foreach name $doubled {
+    if {![regexp {^[A-Za-z0-9_]+$} $name]} {
+      error "scan stitch: second buffer $name has a name that remove_buffers may not match"
+    }
+  }
+  set before_count [llength [$block getInsts]]
+  remove_buffers {*}$doubled
+  if {$before_count - [llength [$block getInsts]] != [llength $doubled]} {
+    error "scan stitch: remove_buffers took [expr {$before_count - [llength [$block getInsts]]}] cells, not [llength $doubled]"
+  }
+}
+puts "scan stitch: [llength $doubled] second buffers behind port buffers removed"
+if {[llength $unbuffered]} {
+  puts "scan stitch: [llength $unbuffered] ports without a buffer of their own, such as [lrange $unbuffered 0 4]"
+}
