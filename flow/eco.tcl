@@ -51,23 +51,65 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# Buffer the outputs that a gate drives
-# The telemetry scan outputs leave their clamps straight for the pins, and
-# every switching port needs a buffer of its own.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && ![regexp {^(BUF|SDFH|DFF|TIE)} [[[$iterm getInst] getMaster] getName]]} {
-      insert_buffer -net [$net getName] -buffer_cell $::env(ECO_PORT_BUFFER) -buffer_name eco_port -net_name eco_port
-      incr port_buffers
-    }
+# Give every port without a buffer one of its own
+# A lone BUFx cell on a port's net is taken as that port's buffer, whatever its
+# size. Any other cell there, a delay cell included, gets a buffer between it
+# and the port. Clock inputs, unread inputs and outputs tied to a constant need
+# none.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
   }
 }
-puts "eco: $port_buffers output ports buffered"
+
+proc port_buffer {bterm} {
+  set iterms [[$bterm getNet] getITerms]
+  set side [expr {[$bterm getIoType] eq "INPUT" ? "isInputSignal" : "isOutputSignal"}]
+  if {[llength $iterms] != 1 || ![[lindex $iterms 0] $side]} {
+    return ""
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match BUFx* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return $inst
+}
+
+set port_buffers 0
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  if {[llength $iterms] == 1 && [string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[port_buffer $bterm] eq ""} {
+    if {[$bterm getIoType] eq "INPUT" || [llength $iterms] == 1} {
+      insert_buffer -net $name -buffer_cell $::env(ECO_PORT_BUFFER) -buffer_name eco_port -net_name eco_port
+    } else {
+      insert_buffer -load_pins [get_ports $name] -buffer_cell $::env(ECO_PORT_BUFFER) -buffer_name eco_port -net_name eco_port
+    }
+    incr port_buffers
+  }
+
+  # Keep repair off the port's net and buffer
+  set buffer [port_buffer $bterm]
+  if {$buffer eq ""} {
+    error "eco: port $name still has no buffer of its own"
+  }
+  $buffer setDoNotTouch 1
+  [$bterm getNet] setDoNotTouch 1
+  incr kept
+}
+puts "eco: $port_buffers ports buffered, $kept port buffers in all"
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 
@@ -78,7 +120,15 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_TARGET) {*}$::env(HOLD_REPAIR_A
 set padded 0
 foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_FLOOR) -group_path_count 5000 -endpoint_path_count 1] {
   set pin [get_full_name [get_property $path endpoint]]
-  if {[get_property [get_pins $pin] direction] ne "input"} {
+  set port [$block findBTerm $pin]
+  if {$port ne "NULL"} {
+    # Pad an output port ahead of its buffer, whose net repair may not touch
+    set buffer [port_buffer $port]
+    if {$buffer eq ""} {
+      error "eco: hold end $pin is a port without a buffer"
+    }
+    set pin "[$buffer getName]/A"
+  } elseif {[get_property [get_pins $pin] direction] ne "input"} {
     continue
   }
   insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins $pin -buffer_name eco_hold -net_name eco_hold
