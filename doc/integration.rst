@@ -492,6 +492,73 @@ pin and the neighbour's setup must fit within it. The block meets hold with an e
 Every port of the packet, record and power-control interfaces is registered at the block boundary, and both packet
 readies come from or go straight into skid registers.
 
+Port buffers
+============
+
+Every signal port has one buffer of its own, ``BUFx4_ASAP7_75t_R``. An input pin drives that buffer alone, and an
+output pin is driven by a buffer that drives nothing else. Each input pin therefore loads your driver with one cell
+input of 0.51 fF and its wire, and each output pin is driven by a BUFx4. Placement gave two inputs another size before
+the buffers were fixed: ``scan_en`` has a ``BUFx12f`` (2.18 fF) at the root of its buffer tree, and ``presetn`` a
+``BUFx2``. No delay cell sits on a port's net. The ports below stand otherwise.
+
+.. list-table:: Ports that stand otherwise
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Ports
+     - Why
+   * - ``clk``, ``pclk``
+     - The clock tree starts at the pin.
+   * - ``apb_paddr[1:0]``, ``apb_pstrb[3:2]``, ``apb_pwdata[31:16]``, ``s_axis_tkeep[0]``
+     - No cell reads them. Registers are 32-bit words at word addresses with no writable bit above bit 15, and keep
+       bit 0 never changes a last beat's byte count.
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - Each has its buffer at the pin, but a chain's end flop can stand up to 290 um away, so repair may put repeaters
+       on the wire behind the buffer.
+
+The constraints drive every input with a BUFx4 and load every output with 4 fF, which with the pin's wire makes about
+6 fF on an output buffer. The table compares the small buffers at the slow corner, from a 10 ps edge into 5.76 fF.
+
+.. list-table:: Port buffer candidates (SS, RVT)
+   :header-rows: 1
+
+   * - Cell
+     - Rise delay
+     - Rise edge
+     - Input pin
+     - Largest load
+   * - ``BUFx2_ASAP7_75t_R``
+     - 41.2 ps
+     - 46.3 ps
+     - 0.51 fF
+     - 92 fF
+   * - ``BUFx3_ASAP7_75t_R``
+     - 33.8 ps
+     - 33.4 ps
+     - 0.59 fF
+     - 92 fF
+   * - ``BUFx4_ASAP7_75t_R``
+     - 41.2 ps
+     - 30.9 ps
+     - 0.51 fF
+     - 184 fF
+
+BUFx4 gives the sharpest edge and the widest load range for the same input pin as BUFx2. It is also the cell that
+the constraints assume outside the block, so a neighbour's inputs see the drive that they were timed with. BUFx3 would
+be 7 ps faster, which no port needs with budgets of 400 ps and more. On an input path, which must meet hold with no
+external delay, the slower cell gives hold margin that would otherwise take padding.
+
+Placement puts the buffers in, and the scan ports get theirs next to their pins when the chains are stitched. From
+then on each port's net and buffer are kept from repair, because resizing would otherwise turn a buffer into a delay
+cell, and hold repair would pad at the pin. Hold padding of a port path therefore lands behind the buffer, in the
+block. The ECO buffers any port that has no buffer, and pads an output's hold ahead of its buffer.
+``make check-port-buffers`` checks all of this on a netlist (see Tests, Own checks on the netlist and layout).
+
+Layout R24 had delay cells in these places. Placement had buffered every port with ``HB1xp67``, the smallest
+buffer once the delay cells were let in for hold repair, and the ECO then put a BUFx4 behind 841 outputs and 3 scan
+outputs. R24 has a delay cell as the only buffer of 900 inputs, a delay cell behind the BUFx4 of 841 outputs, and
+``BUFx2`` on 320 outputs, most of them delay cells that repair had resized.
+
 Statistics bus
 ==============
 
