@@ -556,7 +556,7 @@ block. The ECO buffers any port that has no buffer, and pads an output's hold ah
 
 Layout R24 had delay cells in these places. Placement had buffered every port with ``HB1xp67``, the smallest
 buffer once the delay cells were let in for hold repair, and the ECO then put a BUFx4 behind 841 outputs and 3 scan
-outputs. R24 has a delay cell as the only buffer of 900 inputs, a delay cell behind the BUFx4 of 841 outputs, and
+outputs. R24 has a delay cell as the only buffer of 901 inputs, a delay cell behind the BUFx4 of 841 outputs, and
 ``BUFx2`` on 320 outputs, most of them delay cells that repair had resized.
 
 Statistics bus
