@@ -77,6 +77,7 @@ step bump-sources 1 place make "${placed_old[@]}" check-bump-sources
 step tel-clamps 1 place make check-tel-clamps
 step slvt-share 1 place make check-slvt-share
 step spares 1 place make "${placed_old[@]}" check-spares
+step port-buffers 1 place make check-port-buffers
 
 # Memory views, rebuilt and compared with the committed ones
 views_rebuilt=build/ci/views-rebuilt
@@ -97,6 +98,7 @@ step run-figures-case 1 - make run-figures-case CHECK_DIR=build/ci/run-figures-c
 step teloff-x-rtl-case 2 - make check-teloff-x-rtl-case CHECK_DIR=build/ci/teloff-x-rtl-case
 step unit-sizes-case 1 - make unit-sizes-case
 step spares-case 1 - make check-spares-case CHECK_DIR=build/ci/spares-case
+step port-buffers-case 1 - make check-port-buffers-case CHECK_DIR=build/ci/port-buffers-case
 
 passed=0
 failed=0
