@@ -64,7 +64,7 @@ SYNTH_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 # Scripts by stage
 # flow/domain.tcl holds the fence and supply procedures that every stage sources.
 UPKEEP_SCRIPTS    := flow/domain.tcl flow/fence_upkeep.tcl flow/supply_upkeep.tcl
-PLACE_SCRIPTS     := flow/post_global_place.tcl flow/scan_stitch.tcl flow/gate_clones.tcl flow/spares.tcl flow/clamp_nets.tcl \
+PLACE_SCRIPTS     := flow/post_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/clamp_nets.tcl \
                      $(UPKEEP_SCRIPTS) flow/place_checks.tcl flow/write_placed.tcl
 CTS_SCRIPTS       := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/clamp_nets.tcl $(UPKEEP_SCRIPTS)
 ROUTE_SCRIPTS     := flow/grt_layers.tcl flow/grt_repair.tcl flow/clamp_nets.tcl $(UPKEEP_SCRIPTS)
@@ -189,7 +189,7 @@ $(ECO_DIR)/done: $(STAMPS)/eco.inputs
 	  $(subst /results/,/logs/,$(ECO_RESULTS)) $(subst /results/,/reports/,$(ECO_RESULTS))
 	ECO_START_ODB=$(RESULTS)/6_final.odb ECO_END_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_END_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 	ECO_SDC=$(FLOW_SDC) ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) ECO_DIR=$(ECO_DIR) \
-	ECO_SLOW_LIBS="$(SYNTH_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" ECO_SETUP_MARGIN=30 ECO_HOLD_TARGET=6 ECO_HOLD_FLOOR=5 \
+	ECO_SLOW_LIBS="$(SYNTH_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" ECO_SETUP_MARGIN=30 ECO_HOLD_TARGET=6 ECO_HOLD_FLOOR=5 ECO_PORT_HOLD_FLOOR=10 \
 	ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R FILL_CELLS="$(ECO_FILL_CELLS)" DONT_USE_CELLS="$(ECO_DONT_USE)" \
 	KTSU_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
