@@ -118,7 +118,19 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 # no end that already meets it.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_TARGET) {*}$::env(HOLD_REPAIR_ARGS)
 set padded 0
-foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_FLOOR) -group_path_count 5000 -endpoint_path_count 1] {
+set hold_paths [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_FLOOR) -group_path_count 5000 -endpoint_path_count 1]
+
+# Pad ends fed from input ports to a wider floor
+# Sign-off takes a port's reference arrival from a register of the tree, and
+# the flow's constraints take the mean arrival. On the first layout with a
+# buffer at every pin, scan_in[30] read 4.7 ps here and 3.3 ps at sign-off.
+foreach path [find_timing_paths -from [all_inputs] -path_delay min -slack_max $::env(ECO_PORT_HOLD_FLOOR) \
+                -group_path_count 5000 -endpoint_path_count 1] {
+  if {[get_property $path slack] >= $::env(ECO_HOLD_FLOOR)} {
+    lappend hold_paths $path
+  }
+}
+foreach path $hold_paths {
   set pin [get_full_name [get_property $path endpoint]]
   set port [$block findBTerm $pin]
   if {$port ne "NULL"} {
