@@ -1,15 +1,13 @@
 # Kamakura-TSU settings after placement
 
 # Clock tree
-# SLVT buffers keep the insertion delay short, because every clock gate sits
+# LVT buffers keep the insertion delay short, because every clock gate sits
 # that much ahead of its registers and its enable loses the difference. The
-# clock inverters may stand in for buffers. The skew bound keeps the registers
-# on port paths near the mean arrival, and only the trunk gets the wide rule.
+# skew bound keeps the registers on port paths near the mean arrival, and only
+# the trunk gets the wide rule.
 export PRE_CTS_TCL            = $(KTSU_ROOT)/flow/pre_cts.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL \
-                                           CKINVDCx5p33_ASAP7_75t_SL CKINVDCx8_ASAP7_75t_SL CKINVDCx11_ASAP7_75t_SL \
-                                           CKINVDCx16_ASAP7_75t_SL CKINVDCx20_ASAP7_75t_SL} \
+                                -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
                                 -max_skew 50 -apply_ndr root_only
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(KTSU_ROOT)/flow/post_cts.tcl
