@@ -4,11 +4,13 @@
 # LVT buffers keep the insertion delay short, because every clock gate sits
 # that much ahead of its registers and its enable loses the difference. The
 # skew bound keeps the registers on port paths near the mean arrival, and only
-# the trunk gets the wide rule.
+# the trunk gets the wide rule. Leaves aim at a slew of 45 ps at the slow
+# corner, where the tree builder's default of 37.5 ps took 1,906 buffers on
+# the first layout with spares, and 45 ps took 1,566 and 8 ps less latency.
 export PRE_CTS_TCL            = $(KTSU_ROOT)/flow/pre_cts.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-                                -max_skew 50 -apply_ndr root_only
+                                -max_skew 50 -max_slew 45 -apply_ndr root_only
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(KTSU_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
