@@ -715,6 +715,38 @@ flops have no asynchronous reset.
 The telemetry domain is held in reset whenever the core is in reset and
 whenever it is clamped.
 
+Clock tree
+----------
+
+The tree of ``clk`` starts at its pin in the middle of the north edge and is
+built after placement, of LVT buffers from BUFx4 to BUFx16f, with a skew bound
+of 50 ps. Its leaves aim at a slew of 45 ps at the slow corner. Only the trunk
+gets the wide routing rule. The memories' clock pins are taken off the tree
+while it is built and then hung on the leaf of the nearest register of their
+own domain, so that each memory is clocked with the registers that feed and
+read it. The 58 clock gates of more than 64 flops each sit near the centre of
+their flops, one gate to each enable, and are not copied. Spare flops and the
+spare clock gates are on no tree.
+
+.. list-table:: Clock tree targets
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Target
+     - Value
+   * - Insertion delay of ``clk``, slow corner, every register and memory
+       clock pin
+     - At most 280 ps
+   * - From a clock gate's output to its registers, slow corner
+     - At most 120 ps
+   * - Power of the tree of both clocks, full load
+     - At most 7.31 mW
+   * - Clock slew, skew and port skew
+     - The sign-off command's limits
+
+The chip balances its own tree to the reference arrival that the integration
+notes give for each corner.
+
 Reset of one domain alone
 -------------------------
 
