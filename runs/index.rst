@@ -315,3 +315,27 @@ it.
      - 0 router markers
      - 24,765
      - ``r13-spare-cells.rst``
+   * - 27 (tree trials)
+     - as run 25
+     - clock tree stage alone, on the placements of R24 and of the first layout with spares, with SLVT buffers,
+       clock gate copies, leaf slew aims and other tree settings
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 24,765
+     - ``r13-base-layers.rst``
+   * - 28 (R25)
+     - as run 25, commit 61291df: spares, one BUFx4 at each port, leaves at 45 ps
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone: whole run SIGNOFF PASS (28 passed), own checks and
+       view checks pass, exit code 0
+     - +41.0 (sign-off, SS)
+     - 0
+     - +6.3 (sign-off, FF)
+     - 1 track on 1 edge after repair
+     - 3,317 (2,524 clock tree, 785 global route, 8 ECO)
+     - 0 router markers, DRC pass
+     - 24,765
+     - ``r13-base-layers.rst``

@@ -1,10 +1,13 @@
 =====================================
-Run 13: the clock tree of layout R24
+Run 13: base layers of release 1.2
 =====================================
 
-On layout R24 the tree of ``clk`` reaches its registers 324.7 to 361.7 ps after the pin at the slow corner, by the
-tree step's report, and draws 7.31 mW at full load. This record gives the breakdown of that tree, which sets the order
-of the fixes that follow it.
+Release 1.2 is the base from which later metal-only changes start. On layout R24 of release 1.1 the tree of ``clk``
+reaches its registers 324.7 to 361.7 ps after the pin at the slow corner, by the tree step's report, and draws
+7.31 mW at full load. Port buffering had put two cells at 844 output ports, and the layout had no spare cells. This
+record gives the breakdown of the tree, the fixes tried with their cause, and layout R25, which adds the spare cells
+(``r13-spare-cells.rst``) and one buffer at each port. The RTL, outline, constraints and locked bench are those of
+release 1.1.
 
 Breakdown of R24
 ================
@@ -220,3 +223,178 @@ which takes two or three levels after the gate.
    25 ps at the tail.
 #. The trunk. The 34 ps from the pin to the center is the least that a pin in the middle of the north edge allows,
    and only wider wire on the upper layers could shorten it.
+
+Fixes
+=====
+
+Each fix was judged at the tree step. The flow's clock tree stage was run on a placed database with the setting in
+question (4 threads), and the tree step's report (CTS-0901, slow corner, no derate) was read with the timer's latest
+sinks on placement estimates. Unless a line says otherwise, the placement is R24's, whose own tree read 324.7 to
+361.7 ps there. A power estimate of the clock group (``report_power`` at the typical corner on placement estimates,
+every clock toggling with its gates open) compared settings where it mattered. Its absolute value lies about 1.5 mW
+above the sign-off figure of the tree and gates, which counts the gates' real duty.
+
+SLVT tree buffers
+-----------------
+
+Cells take 294 ps of the median sink, so each level counts. With the four buffer sizes in SLVT instead of LVT the tree
+read 311.6 to 335.2 ps with 1,572 buffers, 26 ps less at the tail. Each buffer drew about a quarter more internal power
+in the sign-off run of the layout with gate copies below (a BUFx4 1.07 against 0.85 uW), where the tree class read
+9.21 mW against R24's 7.31 mW. The tree must not draw more than R24's, so the buffers stayed LVT.
+
+Clock gate copies
+-----------------
+
+The groups of the large gates span much of the die, so a script after global placement gave each gate a copy for
+every cluster of its registers (up to 256 within 60 um of half perimeter) at the cluster's center, and each gate
+behind another gate a copy of the outer gate for every four inner ones within 20 um. On R24's placement with SLVT
+buffers the tree then read 274.9 to 303.3 ps, the best tail of any run. Made in the flow's own placement it read 300.7
+to 329.3 ps (743 copies, 2,032 tree buffers), and with LVT buffers and clusters of up to 128 within 45 um it read 334.4 to
+376.1 ps, later than without copies. Each copy brings a root buffer of its own.
+
+The copies were taken out again (the script stands in commit 3af0a68) for two reasons. A sign-off run of that
+layout's parasitics and power drew 9.21 mW in the tree class and 0.90 mW in its 1,176 gates, against 7.31 and 0.23 mW on R24. And the
+equivalence job of the placed netlist found no partner for the 21,572 registers behind copies and ran out of its
+600 s budget, also with copied gates allowed in the job. A second job, which compared R24's placed netlist with the
+copied one register by register with copied gates allowed, proved them equal in about 40 s. A proof in two such
+steps is the way to prove copies against the RTL, should they come back.
+
+Tree settings
+-------------
+
+With copies and SLVT buffers in place, no other setting of the tree builder took the tail further down. Between runs
+of the same setting it moves by about 10 ps.
+
+.. code-block:: text
+
+   setting (with gate copies, SLVT)                    tree step latency, ps
+   copies of up to 256 registers within 60 um          293.0 - 322.9
+   as above, clock inverters allowed                   284.8 - 314.8
+   as above, gates behind gates grouped by four        274.9 - 303.3
+   as above, 120 um between tree cells                 291.9 - 322.3
+   as above, skew bound 70 ps instead of 50            272.9 - 308.9
+   as above, clusters of 30 um at most                 284.3 - 319.4
+   as above, every gate sized to ICGx3                 276.4 - 307.4
+   as above, one copy for every gate behind a gate     288.1 - 321.0
+
+The tree builder used no inverter, and the ICGx3 gates took no level out.
+
+Leaf slew
+---------
+
+The first layout with spares and a buffer at every pin (the flow of commit a732c18) took 1,906 tree buffers and
+73.7 mm of clock wire, against R24's 1,696 and 70.3 mm, for 327.1 to 356.0 ps. Its leaves aimed at the tree builder's
+default of 37.5 ps at the registers. With an aim of 45 ps the same placement took 1,566 buffers and 71.5 mm, read 312.4
+to 347.8 ps, and the clock group's estimate fell by 0.45 mW (8.95 against 9.40 mW). The largest slew at a register,
+46.7 ps at the slow corner, is that of R24's tree (47.0 ps). At 50 ps the buffers fell to 1,539 and the estimate by
+another 0.5 mW, but the tail came back to 356.8 ps. The skew bound (50, 70 or 100 ps) changed nothing on this
+placement. The flow now aims at 45 ps.
+
+What limits the tree
+--------------------
+
+The tree builder balances every sink to its deepest branch, the telemetry registers behind the domain's entry gate
+and a second gate, nine to eleven cells of 25 to 35 ps each. The second gates' groups span up to 290 um and need three
+levels below their gate. Only gate copies shorten that branch, and they cost more tree power than release 1.1's
+budget allows. The target of 280 ps at every sink was missed by all four kinds of fix.
+
+Port buffers
+============
+
+With the delay cells let back in for hold repair, placement's port buffering took the smallest usable buffer, which
+was the delay cell HB1xp67, at 901 inputs and 841 outputs, and the ECO, which counted only a ``BUF`` cell as a port's
+buffer, added a BUFx4 behind each of those outputs. Placement now names BUFx4 as the port buffer, the chain stitch
+buffers the scan ports with it at their pins, and every port net and port buffer is kept out of repair from then on.
+The ECO takes any buffer-family cell at a port as its buffer. ``make check-port-buffers`` finds one buffer between
+each signal pin and the logic and no delay cell at a pin. On the first layout with these changes sign-off read
+3.3 ps of hold from ``scan_in[30]`` to the first flop of its chain, where the ECO's own timing read 4.7 ps, because
+sign-off takes a port's reference arrival from a register of the tree and the flow's constraints from the mean
+arrival. The ECO now pads ends fed from input ports up to 10 ps.
+
+Layout R25
+==========
+
+Layout R25 is the flow of commit 61291df: the spares, the port buffers, the ECO's port floor and the leaf slew, with
+the clock tree of release 1.1 otherwise. ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of that commit
+ended with exit code 0, its whole run ``SIGNOFF PASS`` with 28 checks passed, and every own check, the drop of each
+rail, the 140-byte estimate and every view check passed. The clock figures come from ``make clock-breakdown`` and the
+power classes from ``make power-breakdown`` on that run::
+
+  SIGNOFF PASS kamakura_tsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  spares: PASS 1026 spares in 57 groups at their listed places, inputs tied, outputs open, none on a chain or clock net, every row within 40 um of a group
+  port buffers: PASS 2094 ports with one buffer each, 23 without by design
+
+.. list-table:: R24 (release 1.1) against R25, record runs of commits 0385309 and 61291df
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - R24
+     - R25
+   * - ``clk`` insertion, tree step (no derate)
+     - 324.7 - 361.7 ps
+     - 312.4 - 347.8 ps
+   * - ``clk`` insertion, timer with the late derate
+     - 335.7 - 378.1 ps
+     - 318.1 - 378.1 ps
+   * - Above the gate, median (gate included)
+     - 248.0 ps
+     - 239.6 ps
+   * - Below the gate, median and most
+     - 102.9 and 250.5 ps
+     - 103.6 and 271.4 ps
+   * - ``pclk`` insertion, tree step
+     - 106.6 - 107.8 ps
+     - 82.1 - 91.5 ps
+   * - Tree buffers of ``clk``, levels, buffers driving one pin
+     - 1,696, 11, 208
+     - 1,566, 10, 147
+   * - Clock tree power (class ``clock tree``)
+     - 7.31 mW
+     - 7.23 mW
+   * - Clock skew, port skew, clock slew (sign-off)
+     - 41.2, 17.3, 36.0 ps
+     - 40.3, 22.2, 35.4 ps
+   * - Setup at SS, func and teloff
+     - +46.0 ps
+     - +41.0 ps
+   * - Hold at FF, every mode
+     - +6.1 ps
+     - +6.3 ps
+   * - Hold buffers (tree, global route, ECO)
+     - 3,564 (3,007, 552, 5)
+     - 3,317 (2,524, 785, 8)
+   * - Outputs with two buffers, inputs whose only buffer is a delay cell
+     - 844, 901
+     - 0, 0
+   * - Spares
+     - none
+     - 1,026 in 57 groups, 147.10 um2 (0.85% of the cells' area)
+   * - Workload power ``power_mw``
+     - 82.16 mW
+     - 82.58 mW
+   * - Flops, clock gates, hold, setup repair, port buffers, logic
+     - 19.65, 0.23, 0.77, 5.58, 0.93, 13.18 mW
+     - 19.81, 0.23, 0.75, 5.45, 1.20, 13.40 mW
+   * - Drop VDD, VDD_TEL, VSS
+     - 1.28, 0.88, 1.15%
+     - 1.90, 0.88, 1.48%
+   * - Utilization (own check), placed cells
+     - 46.60%, 100,548
+     - 46.83%, 100,344
+
+The flops' class counts the 114 spare flops and the gates' class the 57 spare clock gates, which draw nothing but
+leakage (0.1 uW for all spares). The port buffers draw 0.27 mW more as BUFx4 than the delay cells and BUFx2 did.
+
+The drop of ``VDD`` rose to 1.90%, at the same place as on R24, east of the beat buffer memories at about (121, 97)
+um. A box of 28 x 45 um there draws 2.12 mW on R25 against 1.91 mW on R24, with more flops and clock buffers in it.
+The drop is within the 2.4% limit, and its cause was not looked into further.
+
+Not done
+========
+
+* The insertion delay target of 280 ps and the target of 120 ps below a gate were missed. They stand in
+  ``signoff/pending`` with their figures.
+* Gate copies, which shorten the tree most, were not kept. Brought back with a tree power budget that allows them,
+  they need the two-step equivalence proof above.
+* The 72 coarse-select flops of ``u_realign`` still have no clock gate.
