@@ -131,6 +131,16 @@ foreach entry $table {
   }
 }
 set grey [expr {$cell_count - [array size unit_of]}]
+
+# Find the middle of each spare group
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_g(\d+)_} [$inst getName] -> spare_group]} {
+    set box [$inst getBBox]
+    lappend spare_places($spare_group) [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+puts "picture: [array size spare_places] spare groups marked"
+
 puts [format "picture: %d cells joined by connection, %d by majority, %d left grey (%.1f%%)" \
   $grown_count $voted_count $grey [expr {100.0 * $grey / $cell_count}]]
 foreach {unit pattern group color caption} $units {
@@ -155,7 +165,7 @@ set pixels [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1
 set resolution [expr {$width / double($pixels)}]
 set font_size [expr {max(10, $pixels / 64)}]
 set line_height [expr {1.6 * $font_size * $resolution}]
-set legend_height [expr {4 * $line_height}]
+set legend_height [expr {5 * $line_height}]
 set fence [$block findRegion PD_TEL]
 if {$fence eq "NULL"} {
   puts "picture: no PD_TEL region in $::env(PICTURE_DEF)"
@@ -166,7 +176,7 @@ set fence_box [lindex [$fence getBoundaries] 0]
 # Draw the cells by unit, with the fences and memories outlined, and no nets or grid
 proc draw_picture {} {
   global units unit_of die_x0 die_y0 die_x1 die_y1 width resolution font_size line_height legend_height \
-    fence_box dbu
+    fence_box dbu spare_places
   foreach {unit pattern group color caption} $units {
     set group_of($unit) $group
   }
@@ -184,12 +194,28 @@ proc draw_picture {} {
   add_label -position [list [expr {[$fence_box xMin] / double($dbu) + $margin}] \
     [expr {[$fence_box yMax] / double($dbu) - $margin}]] -anchor {top left} -color #FFFFFF -size $font_size PD_TEL
 
-  # Write the legend in three columns, grey last
+  # Mark each spare group with a white cross
+  foreach spare_group [array names spare_places] {
+    set sum_x 0
+    set sum_y 0
+    foreach {x y} $spare_places($spare_group) {
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [expr {[llength $spare_places($spare_group)] / 2}]
+    add_label -position [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+      -anchor center -color #FFFFFF -size $font_size +
+  }
+
+  # Write the legend in three columns, grey and the spares last
   set captions {}
   foreach {unit pattern group color caption} $units {
     lappend captions $color $caption
   }
   lappend captions #A0A0A0 "clock tree, unassigned"
+  if {[array size spare_places]} {
+    lappend captions #FFFFFF "+ spare cell group"
+  }
   set index 0
   foreach {color caption} $captions {
     set x [expr {$die_x0 + (0.02 + ($index % 3) / 3.0) * $width}]
