@@ -8,13 +8,14 @@ is on ``VDD``, and both share ``VSS``. The packet broker holds 16 copies, one fo
 what the hand-off contains and what the chip must provide around each copy. The ports and registers are in the
 interface document, and the function is in the specification.
 
-The hand-off of release 1.1 is layout R24, the RTL of commit 04223fb built by ``make signoff`` in a clean clone of
-commit 0385309 (``make final``, the sign-off run's parasitics and ``make eco``). Figures marked R24 are read from its
-views, from the project's own checks on its final netlist and from the whole sign-off run on it that wrote the record
-(commit 3d56001). Figures marked R23 come from layout R23 of release 1.0, the RTL of commit e95f62e, and stand where
-R24 was not measured again; the text says so where it matters. The few figures that neither gave are those of layout
-R19 (commit 19941bf), marked R19. R24 has the ports, pins, outline, grid, bumps and constraints of R23; its cells and
-wiring differ (``runs/r12-power-recovery.rst``).
+The hand-off of release 1.2 is layout R25, the RTL of commit 04223fb built by ``make signoff SIGNOFF_FLAGS=--record``
+in a clean clone of commit 61291df (``make final``, the sign-off run's parasitics and ``make eco``). Figures marked R25
+are read from its views, from the project's own checks on its final netlist and from the whole sign-off run on it that
+wrote the record (commit 8ac66cc). R25 has the RTL, ports, pins, outline, grid, bumps and constraints of layout R24 of
+release 1.1, and adds 57 groups of spare cells, a BUFx4 at every port and a clock tree whose leaves aim at a 45 ps
+slew. Figures marked R24 come from the record run of R24 (commit 0385309), and figures marked R23 from layout R23 of
+release 1.0 (the RTL of commit e95f62e). They stand where R25 was not measured again, and the text says so where it
+matters. The few figures that none of these gave are those of layout R19 (commit 19941bf), marked R19.
 
 Hand-off views
 ==============
@@ -32,7 +33,8 @@ checks in that order. You can also run the steps yourself::
 
 A missing database, grid log, GDS, sign-off report or simulation result stops ``make views`` with a message, and no
 view is left empty. In the release runs of commits 94535d6 and d7147b3 ``make views`` wrote every view of R23, the
-drop view among them, and in the record run of commit 0385309 every view of R24. On R19 it took 2 min 17 s on 4
+drop view among them, in the record run of commit 0385309 every view of R24, and in the record run of commit
+61291df every view of R25, the spare list among them. On R19 it took 2 min 17 s on 4
 threads.
 
 .. list-table::
@@ -44,7 +46,7 @@ threads.
      - Contents
    * - GDS
      - ``kamakura_tsu.gds``
-     - The signed-off layout with the memories merged, 171 MB (R24)
+     - The signed-off layout with the memories merged, 172 MB (R25)
    * - Abstract
      - ``kamakura_tsu.lef``
      - Outline, every signal pin at its edge and layer, the supply pins ``VDD``, ``VDD_TEL`` and ``VSS`` on M9 at
@@ -77,8 +79,8 @@ threads.
      - ``kamakura_tsu_spares.tsv``
      - Every spare cell with its group, kind, cell, domain and place, checked against the final layout
 
-On R24 each corner's parasitics take 177 MB, the netlist with supplies 31 MB, the netlist 15 MB, each timing model
-6.1 MB, each mode's constraints 0.9 MB and the abstract 0.34 MB.
+On R25 each corner's parasitics take 179 MB, the netlist with supplies 31 MB, the netlist 15 MB, the timing models
+6.2 MB (slow) and 6.0 MB (fast), each mode's constraints 1.0 MB, the abstract 0.34 MB and the spare list 0.07 MB.
 
 Timing model
 ------------
@@ -106,18 +108,18 @@ as to any cell (``set_timing_derate -early 0.95 -late 1.05`` scales delays, not 
 The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. To meet them,
 clock the neighbouring registers at that arrival. The constraints refer each budget to the register nearest the mean.
 
-.. list-table:: Reference arrival of the port budgets (R24, early to late, ps)
+.. list-table:: Reference arrival of the port budgets (R25, early to late, ps)
    :header-rows: 1
 
    * - Clock
      - Slow corner
      - Fast corner
    * - ``clk``
-     - 294.5 to 351.1
-     - 178.4 to 211.0
+     - 291.9 to 342.1
+     - 172.9 to 201.2
    * - ``pclk``
-     - 88.4 to 111.0
-     - 49.5 to 60.6
+     - 75.1 to 93.3
+     - 40.4 to 48.9
 
 The model leaves out the exceptions that end at a clock, which are the bounds between ``clk`` and ``pclk``. No port
 path crosses between the clocks, so no port's timing changes.
@@ -125,13 +127,12 @@ path crosses between the clocks, so no port's timing changes.
 ``make check-views-model`` times each model in a small wrapper with the ``func`` budgets and compares the worst setup
 and hold slack of every port group with that of the block timed flat with its parasitics at the same corner. Every
 group must agree within 3 ps. The 3 ps covers the table lookup of the model's arcs and the drivers' delay into the pin
-capacitance in place of the port net, which together moved the slack of every group by no more than 0.96 ps on R24
-(below, 0.92 ps on R23). It is under half the block's least hold slack at the fast corner (6.1 ps, R24), and far
-under what a
-model that counts the clock driver (about 25 ps) or lacks the derate on its clock-to-output arcs (5% of about 500 ps)
-would be off by.
+capacitance in place of the port net, which together moved the slack of every group by no more than 1.88 ps on R25
+(below), 0.96 ps on R24 and 0.92 ps on R23. It is under half the block's least hold slack at the fast corner (6.3 ps,
+R25), and far under what a model that counts the clock driver (about 25 ps) or lacks the derate on its clock-to-output
+arcs (5% of about 500 ps) would be off by.
 
-.. list-table:: Port slack of R24 in the record run of commit 0385309, flat and in the model, slow corner (ps)
+.. list-table:: Port slack of R25 in the record run of commit 61291df, flat and in the model, slow corner (ps)
    :header-rows: 1
 
    * - Ports
@@ -140,37 +141,37 @@ would be off by.
      - Output setup
      - Output hold
    * - ``s_axis_*``
-     - 72.3 / 72.2
-     - 53.0 / 53.6
-     - 240.9 / 240.0
-     - 223.7 / 223.9
+     - 146.2 / 146.7
+     - 61.9 / 61.0
+     - 313.6 / 312.0
+     - 154.9 / 155.8
    * - ``m_axis_*``
-     - 61.8 / 61.7
-     - 71.7 / 71.6
-     - 214.7 / 213.8
-     - 136.7 / 136.5
+     - 66.5 / 67.0
+     - 54.0 / 53.4
+     - 199.0 / 197.2
+     - 111.7 / 112.6
    * - ``rec_*``
-     - 68.2 / 68.1
-     - 55.6 / 55.6
-     - 127.7 / 126.8
-     - 151.2 / 151.4
+     - 82.4 / 82.9
+     - 79.1 / 78.3
+     - 151.8 / 150.0
+     - 121.6 / 122.6
    * - ``stat_*``
-     - 278.1 / 277.8
-     - 62.9 / 63.2
-     - 419.3 / 418.7
-     - 101.7 / 101.5
+     - 251.8 / 252.1
+     - 75.9 / 75.5
+     - 426.6 / 425.7
+     - 86.1 / 86.8
    * - ``pwr_*``
-     - 200.5 / 200.6
-     - 105.8 / 105.6
-     - 225.1 / 224.5
-     - 206.6 / 206.8
+     - 177.2 / 178.2
+     - 126.0 / 124.9
+     - 237.6 / 236.4
+     - 187.8 / 188.5
    * - ``apb_*``
-     - 5615.7 / 5615.5
-     - 43.2 / 42.8
-     - 5729.4 / 5728.6
-     - 145.2 / 145.6
+     - 5643.7 / 5642.4
+     - 37.8 / 38.2
+     - 5784.4 / 5784.0
+     - 82.7 / 82.8
 
-.. list-table:: Port slack of R24 in the record run of commit 0385309, flat and in the model, fast corner (ps)
+.. list-table:: Port slack of R25 in the record run of commit 61291df, flat and in the model, fast corner (ps)
    :header-rows: 1
 
    * - Ports
@@ -179,63 +180,63 @@ would be off by.
      - Output setup
      - Output hold
    * - ``s_axis_*``
-     - 294.2 / 294.1
-     - 7.8 / 7.7
-     - 386.2 / 385.9
-     - 109.1 / 109.0
+     - 330.4 / 331.0
+     - 16.3 / 15.1
+     - 420.7 / 419.2
+     - 74.0 / 74.8
    * - ``m_axis_*``
-     - 256.3 / 256.2
-     - 25.0 / 24.9
-     - 350.6 / 350.2
-     - 62.8 / 62.9
+     - 252.9 / 253.4
+     - 15.8 / 15.1
+     - 342.0 / 340.9
+     - 52.3 / 53.0
    * - ``rec_*``
-     - 226.0 / 226.0
-     - 26.2 / 26.1
-     - 285.3 / 284.9
-     - 68.0 / 68.1
+     - 230.3 / 230.8
+     - 31.8 / 30.9
+     - 301.2 / 299.7
+     - 55.6 / 56.3
    * - ``stat_*``
-     - 442.3 / 442.0
-     - 10.7 / 10.9
-     - 491.2 / 490.8
-     - 46.4 / 46.3
+     - 428.9 / 429.4
+     - 16.2 / 15.4
+     - 492.4 / 491.1
+     - 44.0 / 44.8
    * - ``pwr_*``
-     - 343.3 / 343.4
-     - 27.9 / 27.8
-     - 358.4 / 358.1
-     - 92.8 / 92.7
+     - 330.5 / 331.4
+     - 45.7 / 44.5
+     - 361.4 / 360.1
+     - 84.4 / 85.1
    * - ``apb_*``
-     - 5801.7 / 5801.6
-     - 10.3 / 10.0
-     - 5855.8 / 5855.0
-     - 63.3 / 63.7
+     - 5810.5 / 5809.4
+     - 12.8 / 13.1
+     - 5882.6 / 5882.5
+     - 39.5 / 39.6
 
-On R24 the model reads up to 0.96 ps less setup slack than flat timing in every group, the most at the ``rec_*`` and
-``s_axis_*`` outputs, and its hold slack lies within 0.6 ps of flat timing either way, so ``make check-views-model``
-passes at both corners.
+On R25 the model reads up to 1.88 ps less setup slack than flat timing at the outputs, the most at the ``rec_*``
+outputs at the slow corner. At the inputs it reads up to 1.01 ps more, but up to 1.26 ps less at ``apb_*``. Its hold
+slack lies within 1.21 ps of flat timing either way, so ``make check-views-model`` passes at both corners.
 
 Parasitics, constraints and netlists
 ------------------------------------
 
-ASAP7 has one set of extraction rules, so both SPEF files come from the same rules. The two extractions of R23 (not
-compared again on R24) give
-each of the 118,287 nets the same total capacitance and differ in fewer than 500 of their 6.4 million lines, in the
-numbering of some internal nodes and in the fifth or sixth digit of some values.
+ASAP7 has one set of extraction rules, so both SPEF files come from the same rules. The two extractions of R25
+give each of the 101,027 nets the same total capacitance and differ in fewer than 400 of their 6.3 million lines, in
+the numbering of some internal nodes and in the fifth or sixth digit of some values.
 
 The constraints of each mode refer the port budgets to a register's clock pin (``-reference_pin``), so read them with
 the block's netlist and parasitics, in flat timing. They were written against the slow corner's parasitics and name
-the slow corner's reference register, where sign-off picks one at each corner. On R24 the written constraints name
-``u_realign.s1_data[491]`` for ``clk`` and ``u_apb_bridge.rdata_q[2]`` for ``pclk``. Timed flat from the netlist and
-parasitics, the ``clk`` budgets refer to ``u_realign.u_window_delay.g_entry[4].entry_data_q[272]`` at the slow corner
-and ``u_realign.pk_data[330]`` at the fast one, and the ``pclk`` budgets to ``u_apb_bridge.rdata_q[2]`` and
-``u_apb_bridge.rdata_q[18]``. The written constraints and flat timing therefore refer ``clk`` to different
-registers. The constraints keep
-the block's driving cells (``BUFx4_ASAP7_75t_R`` on every input) and loads (4 fF on every output).
+the slow corner's reference register, where sign-off picks one at each corner. On R25 the written constraints name
+``u_realign.u_window_delay.g_entry[3].entry_beat_q[12]`` for ``clk`` and ``u_apb_bridge.rdata_q[1]`` for ``pclk``.
+Timed flat from the netlist and parasitics, the ``clk`` budgets refer to
+``u_realign.u_window_delay.g_entry[3].entry_data_q[38]`` at the slow corner and ``u_ingress.main_data[227]`` at the
+fast one, and the ``pclk`` budgets to ``u_apb_bridge.rdata_q[1]`` and ``u_apb_bridge.rdata_q[19]``. The written
+constraints and flat timing therefore refer ``clk`` to different registers. The constraints keep the block's driving
+cells (``BUFx4_ASAP7_75t_R`` on every input) and loads (4 fF on every output).
 
 In the netlist with supplies, every cell under ``u_tel``, every member of the ``PD_TEL`` group (buffers that the flow
-added inside the fence) and every tap, fill and decap inside the fence is on ``VDD_TEL``. Every other cell is on
+added inside the fence, and the fence's 12 spare groups) and every tap, fill and decap inside the fence is on ``VDD_TEL``. Every other cell is on
 ``VDD``, the clamps (``u_clamp_*``) and the record port (``u_rec_port``) included. ``make check-views-supplies``
-checks this. R24 has 287,607 cells, 81,349 of them on ``VDD_TEL`` (23,710 under ``u_tel``, 5,327 more from the group
-and 52,312 taps, fill and decaps in the region); R23 had 305,882 and 87,502.
+checks this. R25 has 287,195 cells, the 1,026 spares and their 57 tie cells included. 81,296 of them are on
+``VDD_TEL`` (23,664 under ``u_tel``, 5,643 more from the group and 51,989 taps, fill and decaps in the region). R24
+had 287,607 and 81,349, and R23 305,882 and 87,502.
 
 Estimated memory views
 ----------------------
@@ -353,8 +354,8 @@ M8 and M9 for its grid, so the chip routes nothing over it. Feed every bump.
 The abstract obstructs the whole outline on every layer that the block wires, so your router stays out of it.
 ``make check-views-abstract`` reads those layers from the final DEF's signal and special wiring and requires that
 the abstract's obstructions and pins on each of them cover the outline, to within one manufacturing grid step
-(0.001 um). The check of commit febc1ac passes on R23's and on R24's abstract and final DEF, with each of M1 to M9
-covered 100.000% by one obstruction over the whole outline.
+(0.001 um). The check of commit febc1ac passes on the abstract and final DEF of R23, R24 and R25, with each of M1 to
+M9 covered 100.000% by one obstruction over the whole outline.
 
 The die is 351.00 x 175.50 um and the core 348.84 x 173.34 um, with a margin of 1.08 um on every side. Bumps sit on M9
 at a 40 um pitch for each net, with pads of 7 um radius. The ground lattice is offset from the power lattice by 20 um
@@ -394,7 +395,7 @@ Static drop adds up across the levels of the hierarchy, so the chip's limit is d
 2.4% of the supply on each rail at full load (3% at 1.25 times that load), measured from its bumps. The drop in the
 chip's package, bumps and regulator comes on top of it.
 
-.. list-table:: Static drop at full load, typical corner (R24, whole sign-off run)
+.. list-table:: Static drop at full load, typical corner (R25, whole sign-off run)
    :header-rows: 1
 
    * - Rail
@@ -402,20 +403,20 @@ chip's package, bumps and regulator comes on top of it.
      - Worst instance
      - Location (um)
    * - ``VDD``
-     - 1.28% (8.95 mV)
-     - ``clkbuf_leaf_2__020644_``
-     - 121.500, 117.450
+     - 1.90% (13.3 mV)
+     - ``u_beat_buffer.u_data_gate.u_icg``
+     - 121.608, 96.930
    * - ``VDD_TEL``
-     - 0.88% (6.17 mV)
+     - 0.88% (6.18 mV)
      - ``u_tel.u_buffer_high.u_macro``
      - 258.600, 38.412
    * - ``VSS``
-     - 1.15% (8.02 mV)
-     - ``clkbuf_leaf_2__020644_``
-     - 121.500, 117.720
+     - 1.48% (10.4 mV)
+     - ``clkbuf_0__020644_``
+     - 121.716, 97.200
 
-The table is the drop view of R24 (``kamakura_tsu_ir.tsv``), which the record run of commit 0385309 wrote from its
-whole sign-off run. On R23 the drop was 1.02%, 0.89% and 1.51%.
+The table is the drop view of R25 (``kamakura_tsu_ir.tsv``), which the record run of commit 61291df wrote from its
+whole sign-off run. On R24 the drop was 1.28%, 0.88% and 1.15%, and on R23 1.02%, 0.89% and 1.51%.
 
 Pins
 ====
@@ -423,7 +424,7 @@ Pins
 Every signal pin sits on a track of its layer at the die edge. Side pins alternate between M4 and M6, and north and
 south pins between M5 and M7. ``make check-views-abstract`` compares the abstract's pins with the final DEF.
 
-.. list-table:: Pins by edge and layer (R23 and R24)
+.. list-table:: Pins by edge and layer (R23 to R25)
    :header-rows: 1
    :widths: 10 50 20 20
 
