@@ -34,8 +34,7 @@ checks in that order. You can also run the steps yourself::
 A missing database, grid log, GDS, sign-off report or simulation result stops ``make views`` with a message, and no
 view is left empty. In the release runs of commits 94535d6 and d7147b3 ``make views`` wrote every view of R23, the
 drop view among them, in the record run of commit 0385309 every view of R24, and in the record run of commit
-61291df every view of R25, the spare list among them. On R19 it took 2 min 17 s on 4
-threads.
+61291df every view of R25, the spare list among them. On R19 it took 2 min 17 s on 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -232,11 +231,11 @@ constraints and flat timing therefore refer ``clk`` to different registers. The 
 cells (``BUFx4_ASAP7_75t_R`` on every input) and loads (4 fF on every output).
 
 In the netlist with supplies, every cell under ``u_tel``, every member of the ``PD_TEL`` group (buffers that the flow
-added inside the fence, and the fence's 12 spare groups) and every tap, fill and decap inside the fence is on ``VDD_TEL``. Every other cell is on
-``VDD``, the clamps (``u_clamp_*``) and the record port (``u_rec_port``) included. ``make check-views-supplies``
-checks this. R25 has 287,195 cells, the 1,026 spares and their 57 tie cells included. 81,296 of them are on
-``VDD_TEL`` (23,664 under ``u_tel``, 5,643 more from the group and 51,989 taps, fill and decaps in the region). R24
-had 287,607 and 81,349, and R23 305,882 and 87,502.
+added inside the fence, and the fence's 12 spare groups) and every tap, fill and decap inside the fence is on
+``VDD_TEL``. Every other cell is on ``VDD``, the clamps (``u_clamp_*``) and the record port (``u_rec_port``)
+included. ``make check-views-supplies`` checks this. R25 has 287,195 cells, the 1,026 spares and the 57 cells that tie
+their inputs included. Of these, 81,296 are on ``VDD_TEL`` (23,664 under ``u_tel``, 5,643 more from the group and
+51,989 taps, fill and decaps in the region). R24 had 287,607 and 81,349, and R23 305,882 and 87,502.
 
 Estimated memory views
 ----------------------
@@ -502,8 +501,8 @@ Port buffers
 Every signal port has one buffer of its own, ``BUFx4_ASAP7_75t_R``. An input pin drives that buffer alone, and an
 output pin is driven by a buffer that drives nothing else. Each input pin therefore loads your driver with one cell
 input of 0.51 fF and its wire, and each output pin is driven by a BUFx4. Placement gave two inputs another size before
-the buffers were fixed: ``scan_en`` has a ``BUFx12f`` (2.18 fF) at the root of its buffer tree, and ``presetn`` a
-``BUFx2``. No delay cell sits on a port's net. The ports below stand otherwise.
+the buffers were fixed: ``scan_en`` has an LVT ``BUFx12f`` (2.26 fF) at the root of its buffer tree, and
+``presetn`` a ``BUFx2``. No delay cell sits on a port's net. The ports below stand otherwise.
 
 .. list-table:: Ports that stand otherwise
    :header-rows: 1
@@ -517,8 +516,10 @@ the buffers were fixed: ``scan_en`` has a ``BUFx12f`` (2.18 fF) at the root of i
      - No cell reads them. Registers are 32-bit words at word addresses with no writable bit above bit 15, and keep
        bit 0 never changes a last beat's byte count.
    * - ``scan_in[31:0]``, ``scan_out[31:0]``
-     - Each has its buffer at the pin, but a chain's end flop can stand up to 290 um away, so repair may put repeaters
-       on the wire behind the buffer.
+     - Each has a BUFx4 of its own, but a chain's end flop can stand up to 290 um away, so repair may put repeaters
+       on the wire behind the buffer. On R25 the buffers of ``scan_in[30:27]`` and ``scan_out[30:25]`` are members
+       of the ``PD_TEL`` and ``CLAMP_NORTH`` fences and stand inside them, up to 83 um from their pins. The four
+       input buffers are therefore on ``VDD_TEL``.
 
 The constraints drive every input with a BUFx4 and load every output with 4 fF, which with the pin's wire makes about
 6 fF on an output buffer. The table compares the small buffers at the slow corner, from a 10 ps edge into 5.76 fF.
@@ -556,11 +557,13 @@ Placement puts the buffers in, and the scan ports get theirs next to their pins 
 then on each port's net and buffer are kept from repair, because resizing would otherwise turn a buffer into a delay
 cell, and hold repair would pad at the pin. Hold padding of a port path therefore lands behind the buffer, in the
 block. The ECO buffers any port that has no buffer, and pads an output's hold ahead of its buffer.
-``make check-port-buffers`` checks all of this on a netlist (see Tests, Own checks on the netlist and layout).
+``make check-port-buffers`` checks all of this on a netlist (see Tests, Own checks on the netlist and layout). On
+R25 it passes with 2,094 ports buffered and 23 without a buffer by design, and 870 inputs have hold padding behind
+their buffer.
 
 Layout R24 had delay cells in these places. Placement had buffered every port with ``HB1xp67``, the smallest
 buffer once the delay cells were let in for hold repair, and the ECO then put a BUFx4 behind 841 outputs and 3 scan
-outputs. R24 has a delay cell as the only buffer of 901 inputs, a delay cell behind the BUFx4 of 841 outputs, and
+outputs. R24 had a delay cell as the only buffer of 901 inputs, a delay cell behind the BUFx4 of 841 outputs, and
 ``BUFx2`` on 320 outputs, most of them delay cells that repair had resized.
 
 Statistics bus
@@ -578,7 +581,7 @@ Scan
 The block has 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]`` with one ``scan_en``, which also drives the test
 enable of every clock gate. A chain never mixes clocks or power domains.
 
-.. list-table:: Scan chains (R24)
+.. list-table:: Scan chains (R25)
    :header-rows: 1
 
    * - Chains
@@ -588,7 +591,7 @@ enable of every clock gate. A chain never mixes clocks or power domains.
    * - 0 to 24
      - main rail
      - ``clk``
-     - 764, but 763 in chains 2 and 12
+     - 764, but 765 in chain 1, 762 in chain 2 and 763 in chain 12
    * - 25 to 30
      - ``PD_TEL``
      - ``clk``
@@ -598,10 +601,11 @@ enable of every clock gate. A chain never mixes clocks or power domains.
      - ``pclk``
      - 66
 
-R24 has 24,750 flops on its chains (R23 24,650, with 760 in each main chain but 759 in chains 2 and 12); the ring
-added flops to the main rail. Release 1.1 threads each chain along the leaves of the clock tree after the tree is
-built, so a chain's order follows the tree and not the placement. Each chain ends on a flop with a reset, so every
-``scan_out`` is known after a core reset. The statistics bus flops and the reset synchronizer flops are on no chain.
+R25 has 24,750 flops on its chains, as R24 had, and the count leaves out the 114 spare flops. R23 had 24,650, with
+760 in each main chain but 759 in chains 2 and 12, and the ring added flops to the main rail. Since release 1.1 each
+chain is threaded along the leaves of the clock tree after the tree is built, so a chain's order follows the tree and
+not the placement. Each chain ends on a flop with a reset, so every ``scan_out`` is known after a core reset. The
+statistics bus flops, the reset synchronizer flops and the spare flops are on no chain.
 Each chain links the inverted output of one flop to the scan input of the next, so data is inverted at every flop
 along it, and a chain of an odd number of flops returns a 0011 flush as 1100.
 
@@ -616,7 +620,8 @@ The block carries 57 groups of spare cells in its base layers, 45 on ``VDD`` and
 ``VDD_TEL``, so that a late fix can be made in metal only. Every group holds the same 18 RVT spares: an inverter, a
 buffer, 2- and 3-input NAND and NOR, 2-input AND and OR, AOI21, OAI21, XOR, XNOR, an ``AO22x1`` as 2:1 select, two
 ``SDFHx1`` scan flops, an ``ICGx1`` clock gate and a tie-high and a tie-low cell. Every point of a standard-cell row
-lies within 40 um (Manhattan) of a group of its own domain. The specification gives the grid and the kinds.
+lies within 40 um (Manhattan) of a group of its own domain. On R25 the farthest lies 37.3 um from a ``PD_MAIN``
+group and 36.9 um from a ``PD_TEL`` group. The specification gives the grid and the kinds.
 
 .. list-table:: Columns of ``kamakura_tsu_spares.tsv``
    :header-rows: 1
@@ -673,10 +678,12 @@ flop. You can rerun it, and the comparison with a rail-on run, on the final file
   make check-teloff-x CHECK_NETLIST=build/flow/kamakura_tsu.v CHECK_DEF=build/flow/kamakura_tsu.def
   make check-teloff-rail CHECK_NETLIST=build/flow/kamakura_tsu.v CHECK_DEF=build/flow/kamakura_tsu.def
 
-On R24 the run passes (``RESULT PASS 48 frames (strip 16, decap 16, pass 16) over 386 cycles``). Every frame came
+On R25 the run passes (``RESULT PASS 48 frames (strip 16, decap 16, pass 16) over 386 cycles``). Every frame came
 out as the reference model predicts, the record port and ``pwr_tel_idle`` stayed 0, and none of the 19,714 watched
-main-rail flops went unknown in the 386 cycles. The comparison with the rail-on run passes as well. On R19 the same
-run had failed with 5,189 main-rail flops unknown, which led to the realigner change of commit 4fe8344.
+main-rail flops went unknown in the 386 cycles. The 90 spare flops on ``VDD`` are not watched, because their outputs
+are open. The comparison with the rail-on run passes as well, with no main-rail flop or output differing over 327
+cycles. On R19 the same run had failed with 5,189 main-rail flops unknown, which led to the realigner change of
+commit 4fe8344.
 
 What was not checked
 ====================
