@@ -805,10 +805,11 @@ Test
 
 Full scan is inserted after synthesis by the project's own scripts. Flops are
 swapped for scan flops after the floorplan and stitched by location after the
-first global placement. Every flop is scanned except the 544 flops of the
-statistics bus, which stay plain so that the bus keeps its latency of two
-cycles in shift, and the six flops of the three reset synchronizers, which
-have an asynchronous clear. A chain never mixes clocks or power domains, and
+first global placement. Every flop of the design is scanned except the 544
+flops of the statistics bus, which stay plain so that the bus keeps its latency
+of two cycles in shift, and the six flops of the three reset synchronizers,
+which have an asynchronous clear. The 114 spare flops are not counted as the
+design's flops and are on no chain. A chain never mixes clocks or power domains, and
 no chain holds more than 1,000 flops. The scan ports stand in the RTL from
 the start.
 
@@ -838,7 +839,7 @@ the start.
      - 66
 
 The 32 chains are fixed (``SCAN_CHAINS``). The placed run with three lanes
-stitched 24,620 flops. In the RTL the main and ``pclk`` scan outputs are
+stitched 24,620 flops, and layout R25 24,750, spare flops not included. In the RTL the main and ``pclk`` scan outputs are
 tied to 0, and the telemetry scan outputs come from ``u_tel`` through the
 clamp. Each chain ends on a flop with a reset, so that every ``scan_out`` is
 known after reset, and no chain ends on a synchronizer's first stage. Shift
@@ -1379,7 +1380,8 @@ The requirements estimate about 48,000 cells. The size check's ceiling of
 half. The planned size is the measured one: with three lanes the design
 synthesizes to 82,235 standard cells and 10 memories, with 25,295 flops
 (commit e95f62e). The table gives each unit's part of the synthesized netlist,
-as ``make unit-sizes`` writes it. Flops and clock gates are counted by name.
+as ``make unit-sizes`` writes it. The synthesized netlist holds no spare
+cells, which placement adds. Flops and clock gates are counted by name.
 Synthesis flattens the design and keeps module paths on registers and kept
 cells only, so every other cell is given to the unit that reaches it first
 through the netlist, and the cell counts of the units are estimates.
