@@ -339,3 +339,15 @@ it.
      - 0 router markers, DRC pass
      - 24,765
      - ``r13-base-layers.rst``
+   * - 29 (R25 release)
+     - as run 28, commit d86acd4
+     - ``make signoff`` in a clean clone: whole run with the release bars SIGNOFF PASS (29 passed), own checks and view
+       checks pass, exit code 0; release 1.2
+     - +41.0 (sign-off, SS)
+     - 0
+     - +6.3 (sign-off, FF)
+     - 1 track on 1 edge after repair
+     - 3,317 (2,524 clock tree, 785 global route, 8 ECO)
+     - 0 router markers, DRC pass
+     - 24,765
+     - ``r13-base-layers.rst``

@@ -317,7 +317,9 @@ Layout R25
 Layout R25 is the flow of commit 61291df: the spares, the port buffers, the ECO's port floor and the leaf slew, with
 the clock tree of release 1.1 otherwise. ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of that commit
 ended with exit code 0, its whole run ``SIGNOFF PASS`` with 28 checks passed, and every own check, the drop of each
-rail, the 140-byte estimate and every view check passed. The clock figures come from ``make clock-breakdown`` and the
+rail, the 140-byte estimate and every view check passed. The release run, ``make signoff`` in a clean clone of commit
+d86acd4, rebuilt the same final DEF in 88 minutes, ended with exit code 0, and its whole run with the release bars
+ended ``SIGNOFF PASS`` with 29 checks passed. The clock figures come from ``make clock-breakdown`` and the
 power classes from ``make power-breakdown`` on that run::
 
   SIGNOFF PASS kamakura_tsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
