@@ -1,17 +1,27 @@
 # Clock tree cells and sinks with their arrivals
 
-# Read the slow corner with sign-off's parasitics
+# Read the slow corner with sign-off's parasitics, or a saved stage of the flow
+# with placement estimates (CLOCK_ODB), to judge a tree at the tree step
 foreach lib $::env(CLOCK_LIBS) {
   read_liberty $lib
 }
-foreach lef $::env(CLOCK_LEFS) {
-  read_lef $lef
+if {[info exists ::env(CLOCK_ODB)]} {
+  read_db $::env(CLOCK_ODB)
+} else {
+  foreach lef $::env(CLOCK_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(CLOCK_DEF)
 }
-read_def $::env(CLOCK_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(CLOCK_SPEF)
+if {[info exists ::env(CLOCK_ODB)]} {
+  source $::env(CLOCK_RC)
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(CLOCK_SPEF)
+}
 
 set clock_name $::env(CLOCK_NAME)
 set out_dir $::env(CLOCK_OUT)
