@@ -78,7 +78,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 
 .PHONY: all synth floorplan place cts route final views eco signoff overload-estimate readme-picture timing eq check-floorplan \
   check-floorplan-case bump-sources check-bump-sources check-bump-sources-case early picture run-figures run-figures-case \
-  power-breakdown hold-breakdown clock-breakdown clock-breakdown-case clean FORCE
+  power-breakdown hold-breakdown clock-breakdown clock-breakdown-case tree-trial clean FORCE
 all: place
 
 # Record a stage's inputs by content
@@ -440,6 +440,15 @@ $(CLOCK_TABLES) &: scripts/clock_breakdown.tcl $(SIGNOFF_FULL)/layout/final.def 
 clock-breakdown: $(CLOCK_TABLES)
 	$(PYTHON) scripts/clock_summary.py --tables $(CLOCK_DIR) --power $(CLOCK_POWER) \
 	  --def $(SIGNOFF_FULL)/layout/final.def --out $(CLOCK_DIR) 2>&1 | tee $(CLOCK_DIR)/summary.txt
+
+# Clock tree trials at the tree step
+# The flow's clock tree stage runs again on this build's placed database with
+# the settings of one trial of tools/tree_trials.txt, in a folder of its own
+# under build/flow/trials, and the tree of clk is timed with placement
+# estimates. The build's own layout stays as it is, and nothing is rebuilt.
+tree-trial:
+	@test -n "$(TRIAL)" || { echo "tree-trial: name a TRIAL of tools/tree_trials.txt"; exit 1; }
+	TRIAL_LIBS="$(SYNTH_LIBS)" tools/tree_trial.sh $(TRIAL) $(BUILD)
 
 # Show the clock breakdown failing on a power table without the tree's rows
 clock-breakdown-case: $(CLOCK_TABLES)
