@@ -78,7 +78,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 
 .PHONY: all synth floorplan place cts route final views eco signoff overload-estimate readme-picture timing eq check-floorplan \
   check-floorplan-case bump-sources check-bump-sources check-bump-sources-case early picture run-figures run-figures-case \
-  power-breakdown hold-breakdown clock-breakdown clock-breakdown-case tree-trial clean FORCE
+  power-breakdown hold-breakdown clock-breakdown clock-breakdown-case tree-trial drop-spot clean FORCE
 all: place
 
 # Record a stage's inputs by content
@@ -317,6 +317,16 @@ signoff: final
 overload-estimate:
 	signoff run signoff/kamakura_tsu.toml --only power,ir -D power_test=overload --out $(SIGNOFF_OVERLOAD)
 	$(PYTHON) scripts/drop_by_rail.py $(SIGNOFF_OVERLOAD)/report.json
+
+# Drop of one rail around its worst point in a sign-off run
+# It maps the largest drop in bins around the worst point (or DROP_AT, x and y
+# in um), and gives the power of the cells in a box there by class and the
+# current that the grid's vias carry down near it.
+DROP_RUN ?= $(SIGNOFF_FULL)
+DROP_NET ?= VDD
+
+drop-spot:
+	$(PYTHON) scripts/drop_spot.py $(DROP_RUN) --net $(DROP_NET) $(if $(DROP_AT),--at $(DROP_AT))
 
 # Slow-corner timing after global placement, by mode
 $(STAMPS)/timing.inputs: $(PLACED_DEF) FORCE
