@@ -59,13 +59,59 @@ proc lattice_offset {lattice origin pitch half_width} {
   return $offset
 }
 
-proc add_grid_layers {grid power x0 y0 center_x center_y bump_pitch {m9_options {}}} {
+# Choose where the M5 straps stand
+# An M5 strap takes the M1 and M2 rails down through a via stack only where a row lies under all of its width.
+# With the straps at 0.3 um from the core's edge, the first strap pair east of the beat buffer memories stood
+# 0.04 to 0.29 um short of where those 340 rows begin, so the rows' first 5.3 um hung on their rails from one
+# side. That strip held the worst drop of VDD and VSS on layouts R24 and R25. Among the offsets on the site
+# step, this takes the one that brings the ends of all rows of at least one strap pitch closest to a via
+# stack of either net, and prints the farthest end. Inside the rows no point lies farther than half the pitch
+# (2.7 um) from a stack.
+proc m5_strap_offset {block x0 pitch width spacing site} {
+  set dbu [$block getDbUnitsPerMicron]
+  set segments {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set start [expr {[$box xMin] / double($dbu)}]
+    set end [expr {[$box xMax] / double($dbu)}]
+    if {$end - $start >= $pitch} {
+      lappend segments [list $start $end]
+    }
+  }
+  set segments [lsort -unique $segments]
+  if {[llength $segments] == 0} {
+    error "pdn: no rows for the M5 straps"
+  }
+  set half [expr {$width / 2.0}]
+  set best {}
+  for {set step 0} {$step * $site < $pitch - 1e-9} {incr step} {
+    set offset [expr {$step * $site}]
+    set worst 0.0
+    foreach center [list [expr {$x0 + $offset + $half}] [expr {$x0 + $offset + $half + $width + $spacing}]] {
+      foreach segment $segments {
+        lassign $segment start end
+        set first [expr {$center + ceil(($start + $half - $center) / $pitch - 1e-9) * $pitch}]
+        set last [expr {$center + floor(($end - $half - $center) / $pitch + 1e-9) * $pitch}]
+        set worst [expr {max($worst, $first - $start, $end - $last)}]
+      }
+    }
+    if {$best eq "" || $worst < [lindex $best 1] - 1e-9} {
+      set best [list $offset $worst]
+    }
+  }
+  lassign $best offset worst
+  puts [format "pdn: M5 straps at an offset of %.3f um; the farthest end of %d row spans lies %.2f um from a via stack" \
+    $offset [llength $segments] $worst]
+  return $offset
+}
+
+proc add_grid_layers {grid power x0 y0 center_x center_y bump_pitch m5_offset {m9_options {}}} {
   set strap_width 1.6
   set half [expr {$strap_width / 2}]
   set step [expr {$bump_pitch / 2}]
   add_pdn_stripe -grid $grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid $grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_offset
   add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 2.0
   # Lay M8 straps of each net every 10 um
@@ -90,12 +136,16 @@ proc add_grid_layers {grid power x0 y0 center_x center_y bump_pitch {m9_options 
 # Build the main grid
 # Its M9 straps run on to the die edge, because the pads of the lowest and highest bump rows reach into the
 # core margin, and each pad must lie on its strap.
+set m5_offset [m5_strap_offset $block $core_x0 5.4 0.12 0.072 0.054]
+if {abs(fmod($tel_x0 - $core_x0 + 1e-6, 5.4)) > 1e-5} {
+  error "pdn: the telemetry region's edge is off the M5 strap pitch from the core's edge"
+}
 define_pdn_grid -name main -voltage_domains CORE -pins M9
-add_grid_layers main VDD $core_x0 $core_y0 $center_x $center_y $bump_pitch -extend_to_boundary
+add_grid_layers main VDD $core_x0 $core_y0 $center_x $center_y $bump_pitch $m5_offset -extend_to_boundary
 
 # Build the telemetry grid
 define_pdn_grid -name tel -voltage_domains TEL -pins M9
-add_grid_layers tel VDD_TEL $tel_x0 $tel_y0 $center_x $center_y $bump_pitch
+add_grid_layers tel VDD_TEL $tel_x0 $tel_y0 $center_x $center_y $bump_pitch $m5_offset
 
 # Join the memories' M4 stripes from M5
 define_pdn_grid -name beat_rams -macro -cells tsu_ram2p_256x64 -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
