@@ -78,7 +78,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 
 .PHONY: all synth floorplan place cts route final views eco signoff overload-estimate readme-picture timing eq check-floorplan \
   check-floorplan-case bump-sources check-bump-sources check-bump-sources-case early picture run-figures run-figures-case \
-  power-breakdown hold-breakdown clock-breakdown clock-breakdown-case tree-trial drop-spot clean FORCE
+  power-breakdown hold-breakdown clock-breakdown clock-breakdown-case tree-trial drop-spot report-path clean FORCE
 all: place
 
 # Record a stage's inputs by content
@@ -327,6 +327,19 @@ DROP_NET ?= VDD
 
 drop-spot:
 	$(PYTHON) scripts/drop_spot.py $(DROP_RUN) --net $(DROP_NET) $(if $(DROP_AT),--at $(DROP_AT))
+
+# Slow-corner setup of named paths in a sign-off run, clock paths expanded
+# Give the pins by environment, so that their $ signs reach the timer:
+#   REPORT_FROM='a/CLK' REPORT_TO='b/D' make report-path REPORT_RUN=build/signoff_full
+# Lists of the same length time several paths.
+REPORT_RUN ?= $(SIGNOFF_FULL)
+REPORT_MODE ?= func
+
+report-path:
+	@test -n "$$REPORT_FROM" -a -n "$$REPORT_TO" || { echo "report-path: set REPORT_FROM and REPORT_TO in the environment"; exit 1; }
+	REPORT_LIBS="$(SYNTH_LIBS)" REPORT_LEFS="$(SYNTH_LEFS)" REPORT_DEF=$(REPORT_RUN)/layout/final.def \
+	  REPORT_SPEF=$(REPORT_RUN)/parasitics/SS.spef REPORT_SDC=constraints/kamakura_tsu_$(REPORT_MODE).sdc \
+	  openroad -no_splash -no_init -threads 4 -exit scripts/report_path.tcl
 
 # Slow-corner timing after global placement, by mode
 $(STAMPS)/timing.inputs: $(PLACED_DEF) FORCE
