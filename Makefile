@@ -447,7 +447,9 @@ hold-breakdown: power-breakdown
 # The tree cells and sinks are timed with the whole run's parasitics, and the
 # summary splits each insertion delay at the sink's clock gate and adds the
 # run's power table and routed clock nets.
-CLOCK_DIR    := $(BREAKDOWN_DIR)/clock
+# CLOCK_DERATE=0 times the tree without the constraints' derates, into a folder of its own.
+CLOCK_DERATE ?= 1
+CLOCK_DIR    := $(BREAKDOWN_DIR)/clock$(if $(filter 0,$(CLOCK_DERATE)),_no_derate)
 CLOCK_TABLES := $(CLOCK_DIR)/tree_cells.tsv $(CLOCK_DIR)/sinks.tsv
 CLOCK_POWER  ?= $(SIGNOFF_FULL)/power/instances.tsv
 
@@ -455,14 +457,15 @@ $(CLOCK_TABLES) &: scripts/clock_breakdown.tcl $(SIGNOFF_FULL)/layout/final.def 
 	rm -rf $(CLOCK_DIR) && mkdir -p $(CLOCK_DIR)
 	CLOCK_LIBS="$(SYNTH_LIBS)" CLOCK_LEFS="$(SYNTH_LEFS)" CLOCK_DEF=$(SIGNOFF_FULL)/layout/final.def \
 	  CLOCK_SDC=constraints/kamakura_tsu_func.sdc CLOCK_SPEF=$(SIGNOFF_FULL)/parasitics/SS.spef \
-	  CLOCK_NAME=clk CLOCK_OUT=$(CLOCK_DIR) \
+	  CLOCK_NAME=clk CLOCK_OUT=$(CLOCK_DIR) CLOCK_DERATE=$(CLOCK_DERATE) \
 	  $(LAYOUT_RUN) scripts/clock_breakdown.tcl 2>&1 | tee $(CLOCK_DIR)/timing.log
 	@grep -q "^clock breakdown: written to" $(CLOCK_DIR)/timing.log || \
 	  { echo "clock-breakdown: the timing of the tree did not finish"; rm -f $(CLOCK_TABLES); exit 1; }
 
 clock-breakdown: $(CLOCK_TABLES)
 	$(PYTHON) scripts/clock_summary.py --tables $(CLOCK_DIR) --power $(CLOCK_POWER) \
-	  --def $(SIGNOFF_FULL)/layout/final.def --out $(CLOCK_DIR) 2>&1 | tee $(CLOCK_DIR)/summary.txt
+	  --def $(SIGNOFF_FULL)/layout/final.def --out $(CLOCK_DIR) $(if $(filter 0,$(CLOCK_DERATE)),--no-derate) \
+	  2>&1 | tee $(CLOCK_DIR)/summary.txt
 
 # Clock tree trials at the tree step
 # The flow's clock tree stage runs again on this build's placed database with

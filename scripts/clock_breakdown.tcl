@@ -16,6 +16,11 @@ if {[info exists ::env(CLOCK_ODB)]} {
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
+# The tree's own delay, as the targets read it, comes without the constraints' derates (CLOCK_DERATE 0)
+if {[info exists ::env(CLOCK_DERATE)] && $::env(CLOCK_DERATE) eq "0"} {
+  unset_timing_derate
+  puts "clock breakdown: timing derates removed"
+}
 if {[info exists ::env(CLOCK_ODB)]} {
   source $::env(CLOCK_RC)
   estimate_parasitics -placement

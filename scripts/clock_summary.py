@@ -154,6 +154,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--gate-flops", type=int, default=64)
     parser.add_argument("--latest", type=int, default=10)
+    parser.add_argument("--no-derate", action="store_true", help="the tables were timed without the derates")
     args = parser.parse_args()
     tables = Path(args.tables)
     for path in [tables / "tree_cells.tsv", tables / "sinks.tsv", args.power, args.def_path]:
@@ -260,7 +261,8 @@ def main():
     # Insertion delay by part
     gated = [row for row in split_rows if row["gated"]]
     ungated = [row for row in split_rows if not row["gated"]]
-    print(f"\ninsertion delay of {len(timed)} sinks at the slow corner, late derate included (ps)")
+    derate = "without the derates" if args.no_derate else "late derate included"
+    print(f"\ninsertion delay of {len(timed)} sinks at the slow corner, {derate} (ps)")
     print(f"{'part':44s} {'sinks':>6s} {'min':>7s} {'median':>7s} {'max':>7s}")
     lines = [
         ("all sinks, whole", timed, lambda row: row["arrival_ps"]),
