@@ -728,6 +728,18 @@ read it. The 58 clock gates of more than 64 flops each sit near the centre of
 their flops, one gate to each enable, and are not copied. Spare flops and the
 spare clock gates are on no tree.
 
+The tree builder places the whole tree, its top included, and balances every
+register to its longest branch within the skew bound. That branch is the
+telemetry domain's: its entry gate (``u_tel.u_clock_gate``), the second cell
+from the pin, drives the domain's own registers and, through two levels of
+buffers, 61 gates inside the domain, and the registers behind the largest of
+these, the slot gates of the record queues, span 170 um of the fence and take
+three more levels. Every other branch is padded up to it. A top of the tree
+placed by hand and a telemetry branch built by hand were both tried for
+release 1.3, and both made the tail later and the skew larger, so the tree is
+built as before. The grid below the tree changed in release 1.3: the M5 straps
+stand so that every row's end lies within 3.6 um of a via stack.
+
 .. list-table:: Clock tree targets
    :header-rows: 1
    :widths: 55 45
@@ -1244,6 +1256,16 @@ rest of the core. M8 and M9 carry only the grid.
 The vias between M6 and M7 use a cut pitch of 0.078 um, and those between M8
 and M9 a cut pitch of 0.114 um, because the default via arrays break the cut
 spacing of the rule deck there.
+
+An M5 strap takes the rails down through its via stack only where a row lies
+under its whole width, so the straps' offset decides how far a row's end lies
+from its first stack. From release 1.3 the grid step chooses the offset on the
+site step so that the ends of all rows lie as close as they can to a stack of
+either net: no row end lies farther than 3.6 um from one, and the 340 rows
+that begin east of the beat buffer memories get their first stack 1.9 um in.
+At the former offset of 0.3 um those rows' first 5.3 um hung on their rails
+from one side, and the clock buffers that stood there made the worst drop of
+``VDD`` and ``VSS`` until release 1.2.
 
 Bumps sit on M9 at a 40 um pitch for each net, with pads of 7 um radius. The
 power lattice's easternmost column lies one pad radius and one core margin
