@@ -8,14 +8,15 @@ is on ``VDD``, and both share ``VSS``. The packet broker holds 16 copies, one fo
 what the hand-off contains and what the chip must provide around each copy. The ports and registers are in the
 interface document, and the function is in the specification.
 
-The hand-off of release 1.2 is layout R25, the RTL of commit 04223fb built by ``make signoff SIGNOFF_FLAGS=--record``
-in a clean clone of commit 61291df (``make final``, the sign-off run's parasitics and ``make eco``). Figures marked R25
+The hand-off of release 1.3 is layout R26, the RTL of commit 04223fb built by ``make signoff SIGNOFF_FLAGS=--record``
+in a clean clone of commit 67ccf6a (``make final``, the sign-off run's parasitics and ``make eco``). Figures marked R26
 are read from its views, from the project's own checks on its final netlist and from the whole sign-off run on it that
-wrote the record (commit 8ac66cc). R25 has the RTL, ports, pins, outline, grid, bumps and constraints of layout R24 of
-release 1.1, and adds 57 groups of spare cells, a BUFx4 at every port and a clock tree whose leaves aim at a 45 ps
-slew. Figures marked R24 come from the record run of R24 (commit 0385309), and figures marked R23 from layout R23 of
-release 1.0 (the RTL of commit e95f62e). They stand where R25 was not measured again, and the text says so where it
-matters. The few figures that none of these gave are those of layout R19 (commit 19941bf), marked R19.
+wrote the record (commit 892a48e). R26 has the RTL, ports, pins, outline, bumps, constraints, spares, port buffers and
+clock tree settings of layout R25 of release 1.2; its power grid places the M5 straps so that every row's end lies
+near a via stack, and since that moved the placement, every cell and wire of R26 is new. Figures marked R25 come from
+the record run of R25 (commit 61291df), R24 from that of R24 (commit 0385309), and R23 from layout R23 of release 1.0
+(the RTL of commit e95f62e). They stand where R26 was not measured again, and the text says so where it matters. The
+few figures that none of these gave are those of layout R19 (commit 19941bf), marked R19.
 
 Hand-off views
 ==============
@@ -33,8 +34,9 @@ checks in that order. You can also run the steps yourself::
 
 A missing database, grid log, GDS, sign-off report or simulation result stops ``make views`` with a message, and no
 view is left empty. In the release runs of commits 94535d6 and d7147b3 ``make views`` wrote every view of R23, the
-drop view among them, in the record run of commit 0385309 every view of R24, and in the record run of commit
-61291df every view of R25, the spare list among them. On R19 it took 2 min 17 s on 4 threads.
+drop view among them, in the record run of commit 0385309 every view of R24, in the record run of commit
+61291df every view of R25, the spare list among them, and in the record run of commit 67ccf6a every view of R26.
+On R19 it took 2 min 17 s on 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +47,7 @@ drop view among them, in the record run of commit 0385309 every view of R24, and
      - Contents
    * - GDS
      - ``kamakura_tsu.gds``
-     - The signed-off layout with the memories merged, 172 MB (R25)
+     - The signed-off layout with the memories merged, 172 MB (R26)
    * - Abstract
      - ``kamakura_tsu.lef``
      - Outline, every signal pin at its edge and layer, the supply pins ``VDD``, ``VDD_TEL`` and ``VSS`` on M9 at
@@ -78,8 +80,8 @@ drop view among them, in the record run of commit 0385309 every view of R24, and
      - ``kamakura_tsu_spares.tsv``
      - Every spare cell with its group, kind, cell, domain and place, checked against the final layout
 
-On R25 each corner's parasitics take 179 MB, the netlist with supplies 31 MB, the netlist 15 MB, the timing models
-6.2 MB (slow) and 6.0 MB (fast), each mode's constraints 1.0 MB, the abstract 0.34 MB and the spare list 0.07 MB.
+On R26 each corner's parasitics take 180 MB, the netlist with supplies 31 MB, the netlist 15 MB, the timing models
+6.2 MB (slow) and 6.0 MB (fast), each mode's constraints 0.9 MB, the abstract 0.34 MB and the spare list 0.07 MB.
 
 Timing model
 ------------
@@ -107,18 +109,22 @@ as to any cell (``set_timing_derate -early 0.95 -late 1.05`` scales delays, not 
 The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. To meet them,
 clock the neighbouring registers at that arrival. The constraints refer each budget to the register nearest the mean.
 
-.. list-table:: Reference arrival of the port budgets (R25, early to late, ps)
+.. list-table:: Reference arrival of the port budgets (R26, early to late, ps; R25 in brackets)
    :header-rows: 1
 
    * - Clock
      - Slow corner
      - Fast corner
    * - ``clk``
-     - 291.9 to 342.1
-     - 172.9 to 201.2
+     - 293.0 to 348.1 (291.9 to 342.1)
+     - 173.3 to 203.9 (172.9 to 201.2)
    * - ``pclk``
-     - 75.1 to 93.3
-     - 40.4 to 48.9
+     - 86.7 to 104.4 (75.1 to 93.3)
+     - 50.2 to 59.7 (40.4 to 48.9)
+
+A chip that balanced its tree to R25's arrivals must move by these differences at R26: ``clk`` arrives up to 6.0 ps
+later at the slow corner and 2.7 ps later at the fast one, and ``pclk`` about 11 ps later at both. The arrivals are
+those of the flat timing of ``make check-views-model`` in the record run of commit 67ccf6a.
 
 The model leaves out the exceptions that end at a clock, which are the bounds between ``clk`` and ``pclk``. No port
 path crosses between the clocks, so no port's timing changes.
@@ -126,12 +132,12 @@ path crosses between the clocks, so no port's timing changes.
 ``make check-views-model`` times each model in a small wrapper with the ``func`` budgets and compares the worst setup
 and hold slack of every port group with that of the block timed flat with its parasitics at the same corner. Every
 group must agree within 3 ps. The 3 ps covers the table lookup of the model's arcs and the drivers' delay into the pin
-capacitance in place of the port net, which together moved the slack of every group by no more than 1.88 ps on R25
-(below), 0.96 ps on R24 and 0.92 ps on R23. It is under half the block's least hold slack at the fast corner (6.3 ps,
-R25), and far under what a model that counts the clock driver (about 25 ps) or lacks the derate on its clock-to-output
-arcs (5% of about 500 ps) would be off by.
+capacitance in place of the port net, which together moved the slack of every group by no more than 2.30 ps on R26
+(below), 1.88 ps on R25, 0.96 ps on R24 and 0.92 ps on R23. It is under half the block's least hold slack at the fast
+corner (6.25 ps, R26), and far under what a model that counts the clock driver (about 25 ps) or lacks the derate on
+its clock-to-output arcs (5% of about 500 ps) would be off by.
 
-.. list-table:: Port slack of R25 in the record run of commit 61291df, flat and in the model, slow corner (ps)
+.. list-table:: Port slack of R26 in the record run of commit 67ccf6a, flat and in the model, slow corner (ps)
    :header-rows: 1
 
    * - Ports
@@ -140,37 +146,37 @@ arcs (5% of about 500 ps) would be off by.
      - Output setup
      - Output hold
    * - ``s_axis_*``
-     - 146.2 / 146.7
-     - 61.9 / 61.0
-     - 313.6 / 312.0
-     - 154.9 / 155.8
+     - 143.0 / 143.8
+     - 65.0 / 64.0
+     - 305.8 / 303.6
+     - 168.1 / 169.3
    * - ``m_axis_*``
-     - 66.5 / 67.0
-     - 54.0 / 53.4
-     - 199.0 / 197.2
-     - 111.7 / 112.6
+     - 70.0 / 71.3
+     - 53.7 / 52.1
+     - 242.8 / 240.5
+     - 123.4 / 124.7
    * - ``rec_*``
-     - 82.4 / 82.9
-     - 79.1 / 78.3
-     - 151.8 / 150.0
-     - 121.6 / 122.6
+     - 62.5 / 63.1
+     - 74.9 / 73.9
+     - 182.8 / 180.8
+     - 126.3 / 127.6
    * - ``stat_*``
-     - 251.8 / 252.1
-     - 75.9 / 75.5
-     - 426.6 / 425.7
-     - 86.1 / 86.8
+     - 300.8 / 301.2
+     - 59.9 / 59.0
+     - 421.5 / 420.1
+     - 91.8 / 92.8
    * - ``pwr_*``
-     - 177.2 / 178.2
-     - 126.0 / 124.9
-     - 237.6 / 236.4
-     - 187.8 / 188.5
+     - 228.0 / 229.0
+     - 92.1 / 90.7
+     - 262.0 / 260.5
+     - 176.2 / 177.2
    * - ``apb_*``
-     - 5643.7 / 5642.4
-     - 37.8 / 38.2
-     - 5784.4 / 5784.0
-     - 82.7 / 82.8
+     - 5657.1 / 5656.2
+     - 37.8 / 37.6
+     - 5843.9 / 5843.5
+     - 82.5 / 82.8
 
-.. list-table:: Port slack of R25 in the record run of commit 61291df, flat and in the model, fast corner (ps)
+.. list-table:: Port slack of R26 in the record run of commit 67ccf6a, flat and in the model, fast corner (ps)
    :header-rows: 1
 
    * - Ports
@@ -179,63 +185,64 @@ arcs (5% of about 500 ps) would be off by.
      - Output setup
      - Output hold
    * - ``s_axis_*``
-     - 330.4 / 331.0
-     - 16.3 / 15.1
-     - 420.7 / 419.2
-     - 74.0 / 74.8
+     - 329.2 / 330.1
+     - 14.9 / 13.7
+     - 412.3 / 410.1
+     - 84.2 / 85.3
    * - ``m_axis_*``
-     - 252.9 / 253.4
-     - 15.8 / 15.1
-     - 342.0 / 340.9
-     - 52.3 / 53.0
+     - 255.1 / 256.2
+     - 17.4 / 16.0
+     - 363.7 / 361.7
+     - 53.2 / 54.2
    * - ``rec_*``
-     - 230.3 / 230.8
-     - 31.8 / 30.9
-     - 301.2 / 299.7
-     - 55.6 / 56.3
+     - 231.2 / 232.0
+     - 20.4 / 19.2
+     - 306.6 / 304.7
+     - 55.9 / 56.9
    * - ``stat_*``
-     - 428.9 / 429.4
-     - 16.2 / 15.4
-     - 492.4 / 491.1
-     - 44.0 / 44.8
+     - 452.2 / 452.7
+     - 11.9 / 10.8
+     - 482.2 / 480.8
+     - 49.6 / 50.7
    * - ``pwr_*``
-     - 330.5 / 331.4
-     - 45.7 / 44.5
-     - 361.4 / 360.1
-     - 84.4 / 85.1
+     - 340.0 / 341.0
+     - 38.7 / 37.3
+     - 374.0 / 372.4
+     - 76.5 / 77.4
    * - ``apb_*``
-     - 5810.5 / 5809.4
-     - 12.8 / 13.1
-     - 5882.6 / 5882.5
-     - 39.5 / 39.6
+     - 5814.6 / 5814.0
+     - 12.7 / 12.6
+     - 5904.8 / 5904.5
+     - 40.2 / 40.5
 
-On R25 the model reads up to 1.88 ps less setup slack than flat timing at the outputs, the most at the ``rec_*``
-outputs at the slow corner. At the inputs it reads up to 1.01 ps more, but up to 1.26 ps less at ``apb_*``. Its hold
-slack lies within 1.21 ps of flat timing either way, so ``make check-views-model`` passes at both corners.
+On R26 the model reads up to 2.30 ps less setup slack than flat timing at the outputs, the most at the ``m_axis_*``
+outputs at the slow corner. At the inputs it reads up to 1.32 ps more, but up to 0.87 ps less at ``apb_*``. Its hold
+slack lies within 1.54 ps of flat timing either way, so ``make check-views-model`` passes at both corners.
 
 Parasitics, constraints and netlists
 ------------------------------------
 
-ASAP7 has one set of extraction rules, so both SPEF files come from the same rules. The two extractions of R25
-give each of the 101,027 nets the same total capacitance and differ in fewer than 400 of their 6.3 million lines, in
-the numbering of some internal nodes and in the fifth or sixth digit of some values.
+ASAP7 has one set of extraction rules, so both SPEF files come from the same rules. The two extractions of R25 (not
+compared again on R26) give each of the 101,027 nets the same total capacitance and differ in fewer than 400 of their
+6.3 million lines, in the numbering of some internal nodes and in the fifth or sixth digit of some values.
 
 The constraints of each mode refer the port budgets to a register's clock pin (``-reference_pin``), so read them with
 the block's netlist and parasitics, in flat timing. They were written against the slow corner's parasitics and name
-the slow corner's reference register, where sign-off picks one at each corner. On R25 the written constraints name
-``u_realign.u_window_delay.g_entry[3].entry_beat_q[12]`` for ``clk`` and ``u_apb_bridge.rdata_q[1]`` for ``pclk``.
-Timed flat from the netlist and parasitics, the ``clk`` budgets refer to
-``u_realign.u_window_delay.g_entry[3].entry_data_q[38]`` at the slow corner and ``u_ingress.main_data[227]`` at the
-fast one, and the ``pclk`` budgets to ``u_apb_bridge.rdata_q[1]`` and ``u_apb_bridge.rdata_q[19]``. The written
+the slow corner's reference register, where sign-off picks one at each corner. On R26 the written constraints name
+``u_parser.copy1_q[341]`` for ``clk`` and ``u_apb_bridge.bus_strb[1]`` for ``pclk``. Timed flat from the netlist and
+parasitics, the ``clk`` budgets refer to ``u_realign.pk_data[48]`` at the slow corner and
+``u_realign.u_window_delay.g_entry[4].entry_data_q[391]`` at the fast one, and the ``pclk`` budgets to
+``u_apb_bridge.bus_strb[1]`` and ``u_apb_bridge.error_q``. The written
 constraints and flat timing therefore refer ``clk`` to different registers. The constraints keep the block's driving
 cells (``BUFx4_ASAP7_75t_R`` on every input) and loads (4 fF on every output).
 
 In the netlist with supplies, every cell under ``u_tel``, every member of the ``PD_TEL`` group (buffers that the flow
 added inside the fence, and the fence's 12 spare groups) and every tap, fill and decap inside the fence is on
 ``VDD_TEL``. Every other cell is on ``VDD``, the clamps (``u_clamp_*``) and the record port (``u_rec_port``)
-included. ``make check-views-supplies`` checks this. R25 has 287,195 cells, the 1,026 spares and the 57 cells that tie
-their inputs included. Of these, 81,296 are on ``VDD_TEL`` (23,664 under ``u_tel``, 5,643 more from the group and
-51,989 taps, fill and decaps in the region). R24 had 287,607 and 81,349, and R23 305,882 and 87,502.
+included. ``make check-views-supplies`` checks this. R26 has 287,523 cells, the 1,026 spares and the 57 cells that tie
+their inputs included, and 81,340 of them are on ``VDD_TEL``. R25 had 287,195 and 81,296 (23,664 under ``u_tel``,
+5,643 more from the group and 51,989 taps, fill and decaps in the region), R24 287,607 and 81,349, and R23 305,882 and
+87,502.
 
 Estimated memory views
 ----------------------
@@ -353,8 +360,8 @@ M8 and M9 for its grid, so the chip routes nothing over it. Feed every bump.
 The abstract obstructs the whole outline on every layer that the block wires, so your router stays out of it.
 ``make check-views-abstract`` reads those layers from the final DEF's signal and special wiring and requires that
 the abstract's obstructions and pins on each of them cover the outline, to within one manufacturing grid step
-(0.001 um). The check of commit febc1ac passes on the abstract and final DEF of R23, R24 and R25, with each of M1 to
-M9 covered 100.000% by one obstruction over the whole outline.
+(0.001 um). The check of commit febc1ac passes on the abstract and final DEF of R23, R24, R25 and R26, with each of
+M1 to M9 covered 100.000% by one obstruction over the whole outline.
 
 The die is 351.00 x 175.50 um and the core 348.84 x 173.34 um, with a margin of 1.08 um on every side. Bumps sit on M9
 at a 40 um pitch for each net, with pads of 7 um radius. The ground lattice is offset from the power lattice by 20 um
@@ -394,7 +401,7 @@ Static drop adds up across the levels of the hierarchy, so the chip's limit is d
 2.4% of the supply on each rail at full load (3% at 1.25 times that load), measured from its bumps. The drop in the
 chip's package, bumps and regulator comes on top of it.
 
-.. list-table:: Static drop at full load, typical corner (R25, whole sign-off run)
+.. list-table:: Static drop at full load, typical corner (R26, whole sign-off run)
    :header-rows: 1
 
    * - Rail
@@ -402,20 +409,23 @@ chip's package, bumps and regulator comes on top of it.
      - Worst instance
      - Location (um)
    * - ``VDD``
-     - 1.90% (13.3 mV)
-     - ``u_beat_buffer.u_data_gate.u_icg``
-     - 121.608, 96.930
+     - 0.93% (6.53 mV)
+     - ``u_beat_buffer.g_slice[2].u_ram.u_macro``
+     - 50.808, 75.516
    * - ``VDD_TEL``
-     - 0.88% (6.18 mV)
-     - ``u_tel.u_buffer_high.u_macro``
-     - 258.600, 38.412
+     - 0.92% (6.41 mV)
+     - ``u_tel.u_buffer_low.u_macro``
+     - 211.944, 38.412
    * - ``VSS``
-     - 1.48% (10.4 mV)
-     - ``clkbuf_0__020644_``
-     - 121.716, 97.200
+     - 1.05% (7.34 mV)
+     - ``u_beat_buffer.g_slice[5].u_ram.u_macro``
+     - 97.464, 98.220
 
-The table is the drop view of R25 (``kamakura_tsu_ir.tsv``), which the record run of commit 61291df wrote from its
-whole sign-off run. On R24 the drop was 1.28%, 0.88% and 1.15%, and on R23 1.02%, 0.89% and 1.51%.
+The table is the drop view of R26 (``kamakura_tsu_ir.tsv``), which the record run of commit 67ccf6a wrote from its
+whole sign-off run. On R25 the drop was 1.90%, 0.88% and 1.48%, on R24 1.28%, 0.88% and 1.15%, and on R23 1.02%,
+0.89% and 1.51%. The worst points of R24 and R25 lay in the first 5.3 um of the rows east of the beat buffer memories,
+which the M5 straps then reached only from one side; R26's grid gives those rows a via stack 1.9 um in
+(``runs/r14-tree-and-grid.rst``). The worst points of R26 are memory supply pins.
 
 Pins
 ====
@@ -558,8 +568,8 @@ then on each port's net and buffer are kept from repair, because resizing would 
 cell, and hold repair would pad at the pin. Hold padding of a port path therefore lands behind the buffer, in the
 block. The ECO buffers any port that has no buffer, and pads an output's hold ahead of its buffer.
 ``make check-port-buffers`` checks all of this on a netlist (see Tests, Own checks on the netlist and layout). On
-R25 it passes with 2,094 ports buffered and 23 without a buffer by design, and 870 inputs have hold padding behind
-their buffer.
+R26 it passes with 2,094 ports buffered and 23 without a buffer by design, and 427 inputs have hold padding behind
+their buffer (870 on R25).
 
 Layout R24 had delay cells in these places. Placement had buffered every port with ``HB1xp67``, the smallest
 buffer once the delay cells were let in for hold repair, and the ECO then put a BUFx4 behind 841 outputs and 3 scan
@@ -601,13 +611,13 @@ enable of every clock gate. A chain never mixes clocks or power domains.
      - ``pclk``
      - 66
 
-R25 has 24,750 flops on its chains, as R24 had, and the count leaves out the 114 spare flops. R23 had 24,650, with
-760 in each main chain but 759 in chains 2 and 12, and the ring added flops to the main rail. Since release 1.1 each
-chain is threaded along the leaves of the clock tree after the tree is built, so a chain's order follows the tree and
-not the placement. Each chain ends on a flop with a reset, so every ``scan_out`` is known after a core reset. The
-statistics bus flops, the reset synchronizer flops and the spare flops are on no chain.
-Each chain links the inverted output of one flop to the scan input of the next, so data is inverted at every flop
-along it, and a chain of an odd number of flops returns a 0011 flush as 1100.
+R26 has 24,750 flops on its chains, as R25 and R24 had, and the count leaves out the 114 spare flops. R23 had 24,650,
+with 760 in each main chain but 759 in chains 2 and 12, and the ring added flops to the main rail. Since release 1.1
+each chain is threaded along the leaves of the clock tree after the tree is built, so a chain's order follows the tree
+and not the placement. Each chain ends on a flop with a reset, so every ``scan_out`` is known after a core reset. The
+statistics bus flops, the reset synchronizer flops and the spare flops are on no chain. Each chain links the inverted
+output of one flop to the scan input of the next, so data is inverted at every flop along it, and a chain of an odd
+number of flops returns a 0011 flush as 1100.
 
 In shift mode (``kamakura_tsu_shift.sdc``) ``scan_en`` is held at 1, both clocks run at 10 ns, and the scan ports get
 40% of the period each way. ``VDD_TEL`` must be on, and shift forces the clamp off so that the domain's chains are
@@ -616,12 +626,12 @@ never cut. In the functional modes ``scan_en`` is held at 0 and the ``clk`` chai
 Spare cells and metal-only fixes
 ================================
 
-The block carries 57 groups of spare cells in its base layers, 45 on ``VDD`` and 12 inside ``PD_TEL`` on
-``VDD_TEL``, so that a late fix can be made in metal only. Every group holds the same 18 RVT spares: an inverter, a
-buffer, 2- and 3-input NAND and NOR, 2-input AND and OR, AOI21, OAI21, XOR, XNOR, an ``AO22x1`` as 2:1 select, two
-``SDFHx1`` scan flops, an ``ICGx1`` clock gate and a tie-high and a tie-low cell. Every point of a standard-cell row
-lies within 40 um (Manhattan) of a group of its own domain. On R25 the farthest lies 37.3 um from a ``PD_MAIN``
-group and 36.9 um from a ``PD_TEL`` group. The specification gives the grid and the kinds.
+The block carries 57 groups of spare cells in its base layers, 45 on ``VDD`` and 12 inside ``PD_TEL`` on ``VDD_TEL``,
+so that a late fix can be made in metal only. Every group holds the same 18 RVT spares: an inverter, a buffer, 2- and
+3-input NAND and NOR, 2-input AND and OR, AOI21, OAI21, XOR, XNOR, an ``AO22x1`` as 2:1 select, two ``SDFHx1`` scan
+flops, an ``ICGx1`` clock gate and a tie-high and a tie-low cell. Every point of a standard-cell row lies within 40 um
+(Manhattan) of a group of its own domain. On R26, as on R25, the farthest lies 37.3 um from a ``PD_MAIN`` group and
+36.9 um from a ``PD_TEL`` group. The specification gives the grid and the kinds.
 
 .. list-table:: Columns of ``kamakura_tsu_spares.tsv``
    :header-rows: 1
@@ -678,11 +688,11 @@ flop. You can rerun it, and the comparison with a rail-on run, on the final file
   make check-teloff-x CHECK_NETLIST=build/flow/kamakura_tsu.v CHECK_DEF=build/flow/kamakura_tsu.def
   make check-teloff-rail CHECK_NETLIST=build/flow/kamakura_tsu.v CHECK_DEF=build/flow/kamakura_tsu.def
 
-On R25 the run passes (``RESULT PASS 48 frames (strip 16, decap 16, pass 16) over 386 cycles``). Every frame came
-out as the reference model predicts, the record port and ``pwr_tel_idle`` stayed 0, and none of the 19,714 watched
-main-rail flops went unknown in the 386 cycles. The 90 spare flops on ``VDD`` are not watched, because their outputs
-are open. The comparison with the rail-on run passes as well, with no main-rail flop or output differing over 327
-cycles. On R19 the same run had failed with 5,189 main-rail flops unknown, which led to the realigner change of
+On R26, as on R25, the run passes (``RESULT PASS 48 frames (strip 16, decap 16, pass 16) over 386 cycles``). Every
+frame came out as the reference model predicts, the record port and ``pwr_tel_idle`` stayed 0, and none of the 19,714
+watched main-rail flops went unknown in the 386 cycles. The 90 spare flops on ``VDD`` are not watched, because their
+outputs are open. The comparison with the rail-on run passes as well, with no main-rail flop or output differing over
+327 cycles. On R19 the same run had failed with 5,189 main-rail flops unknown, which led to the realigner change of
 commit 4fe8344.
 
 What was not checked
