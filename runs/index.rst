@@ -351,3 +351,27 @@ it.
      - 0 router markers, DRC pass
      - 24,765
      - ``r13-base-layers.rst``
+   * - 30 (tree trials)
+     - as run 28
+     - clock tree stage alone on R25's placement: the builder's own settings, a top of the tree by hand and the
+       telemetry entry branch by hand, ten trials (``make tree-trial``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 24,765
+     - ``r14-tree-and-grid.rst``
+   * - 31 (R26)
+     - as run 28, commit 67ccf6a: M5 straps placed by the row ends
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone: whole run SIGNOFF PASS (28 passed), own checks and
+       view checks pass, exit code 0
+     - +65.2 (sign-off, SS)
+     - 0
+     - +6.25 (sign-off, FF)
+     - 10 tracks on 10 edges after repair
+     - 3,725 (3,395 clock tree, 311 global route, 19 ECO)
+     - 0 router markers, DRC pass
+     - 24,765
+     - ``r14-tree-and-grid.rst``
