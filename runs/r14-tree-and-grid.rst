@@ -52,9 +52,11 @@ bring it earlier by more than the one buffer and the 100 um of wire from the pin
 two buffers, because a gate of unit drive (ICGx1) drives one buffer, and 61 inner gates need a second level to reach
 them with a sharp edge; the record of R24 counted six buffers on this branch, and R25's tree already has two. Below
 the inner gates, the slot gates' registers span 170 um of the fence (x 156 to 326 um), and the tree needs three levels
-and 177 ps to cover them. With the inner gate's input at 186.8 ps, the branch ends at 364 ps; with the entry gate's
-input at 0 ps it would still end near 290 ps. The target of 280 ps without the derate (294 ps with it) cannot be met
-by the tree above the gates; it needs the groups behind the inner gates made smaller (gate copies) or one gate level
+and 177 ps to cover them. From the entry gate's input the branch takes 290 ps to its latest register. The entry gate
+stands in the fence, whose top edge lies 78 um below the pin, so its input can come no earlier than one buffer and that
+wire after the pin, about 50 ps by estimate (a buffer of 30 to 40 ps at this corner and 78 um of wire); the branch
+then ends near 340 ps with the derate, or 324 ps without it, above the target of 280 ps however the tree above the
+entry gate is built. Meeting it needs the groups behind the inner gates made smaller (gate copies) or one gate level
 less on the telemetry branch (the RTL).
 
 The other gates' inputs are reached late on purpose: the median gate input is 298 ps in the trial, 147 buffers drive a
@@ -148,12 +150,13 @@ What limits the tree
 
 The builder balances every sink to the telemetry registers behind the entry gate and a slot gate: two gates in series
 and, below the second, a group of 132 registers that spans 170 um. That branch reaches its latest register at about
-364 ps on the routed R25 whatever the tree above the entry gate does. No trial shortened it, and each trial that moved
-the top of the tree or the entry branch by hand lost the balance. The targets of 280 ps to every sink and 120 ps below
-a gate stay open with R25's figures, the best of every trial (``signoff/pending``). Closing them needs a change below
-the entry gate: copies of the slot gates for each cluster of their registers, proven in two steps against the RTL
-(``r13-base-layers.rst``) and within the tree's power budget, or the inner gates taken out of the entry gate's branch
-in the RTL. Neither was done in this release. Layout R26 keeps R25's tree settings.
+364 ps on the routed R25 (derated), and would not come under about 340 ps whatever the tree above the entry gate did.
+No trial shortened it, and each trial that moved the top of the tree or the entry branch by hand lost the balance. The
+targets of 280 ps to every sink and 120 ps below a gate stay open with R25's figures, the best of every trial
+(``signoff/pending``). Closing them needs a change below the entry gate: copies of the slot gates for each cluster of
+their registers, proven in two steps against the RTL (``r13-base-layers.rst``) and within the tree's power budget, or
+the inner gates taken out of the entry gate's branch in the RTL. Neither was done in this release. Layout R26 keeps
+R25's tree settings.
 
 Balance and the port registers
 ------------------------------
