@@ -474,7 +474,7 @@ clock-breakdown: $(CLOCK_TABLES)
 # estimates. The build's own layout stays as it is, and nothing is rebuilt.
 tree-trial:
 	@test -n "$(TRIAL)" || { echo "tree-trial: name a TRIAL of tools/tree_trials.txt"; exit 1; }
-	TRIAL_LIBS="$(SYNTH_LIBS)" tools/tree_trial.sh $(TRIAL) $(BUILD)
+	TRIAL_LIBS="$(SYNTH_LIBS)" FLOW_HOME=$(FLOW_HOME) LAYOUT_EXE=$(LAYOUT_EXE) tools/tree_trial.sh $(TRIAL) $(BUILD)
 
 # Show the clock breakdown failing on a power table without the tree's rows
 clock-breakdown-case: $(CLOCK_TABLES)
