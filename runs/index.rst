@@ -375,3 +375,15 @@ it.
      - 0 router markers, DRC pass
      - 24,765
      - ``r14-tree-and-grid.rst``
+   * - 32 (R26 release)
+     - as run 31, commit 892a48e
+     - ``make signoff`` in a clean clone: whole run with the release bars SIGNOFF PASS (29 passed), own checks and view
+       checks pass, exit code 0, the same final DEF as run 31; release 1.3
+     - +65.2 (sign-off, SS)
+     - 0
+     - +6.25 (sign-off, FF)
+     - 10 tracks on 10 edges after repair
+     - 3,725 (3,395 clock tree, 311 global route, 19 ECO)
+     - 0 router markers, DRC pass
+     - 24,765
+     - ``r14-tree-and-grid.rst``
