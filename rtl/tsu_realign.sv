@@ -94,7 +94,8 @@ module tsu_realign (
 
   // Present the telemetry window
   // The realigner takes its beats from the first two stages of the window's delay line.
-  logic         line_hold;
+  logic         line0_hold;
+  logic         line1_hold;
   logic [3:0]   delay1_index;
   logic         delay2_valid;
   logic [511:0] delay2_data;
@@ -148,7 +149,8 @@ module tsu_realign (
     .win_dst_port   (win_dst_port),
     .win_ip_id      (win_ip_id),
     .win_cancel     (win_cancel),
-    .line_hold      (line_hold),
+    .line0_hold     (line0_hold),
+    .line1_hold     (line1_hold),
     .line0_index    (delay1_index),
     .line1_valid    (delay2_valid),
     .line1_data     (delay2_data),
@@ -200,16 +202,16 @@ module tsu_realign (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_held_q <= 1'b0;
-    end else if (advance & ~line_hold) begin
+    end else if (advance & ~line0_hold) begin
       drop_held_q <= drop_next;
     end
   end
 
   assign drop_arriving = (pr_class == CLASS_STRIP) & (delay2_index > {3'd0, pr_encap_length[6]} + 4'd1) & (delay2_index < pr_body_offset[9:6]);
   assign drop_stack = (delay2_index >= 4'd3) & ~delay2_last & (pr_valid ? drop_arriving : drop_held_q);
-  // Push a beat only as it leaves stage 1, since a hold keeps it there. The beat held there is always a
-  // frame's last beat or one of its first two, so no drop is judged across a hold.
-  assign arrive = delay2_valid & ~line_hold & ~skip_lead & ~drop_stack;
+  // Push a beat only as it leaves stage 1, since a hold keeps it there. The beat held there is always its
+  // frame's first, so no drop is judged across a hold.
+  assign arrive = delay2_valid & ~line1_hold & ~skip_lead & ~drop_stack;
   assign push = advance & arrive;
 
   // Hold frame results, oldest first

@@ -44,7 +44,8 @@ module tsu_window_delay (
   output logic [15:0]  win_dst_port,
   output logic [15:0]  win_ip_id,
   output logic         win_cancel,
-  output logic         line_hold,
+  output logic         line0_hold,
+  output logic         line1_hold,
   output logic [3:0]   line0_index,
   output logic         line1_valid,
   output logic [511:0] line1_data,
@@ -94,7 +95,9 @@ module tsu_window_delay (
   logic [3:0]   index_q;
   logic [3:0]   beat_index;
   logic         hold;
-  logic         shift;
+  logic         hold_second;
+  logic         move0;
+  logic         move1;
 
   assign take = advance & bb_valid;
   assign beat_index = open_q ? index_q : 4'd0;
@@ -113,51 +116,78 @@ module tsu_window_delay (
     end
   end
 
-  // Hold the line while a frame's first three beats are still arriving, so that its results are ready when
-  // its first beat reaches the final stage. A frame's first three beats therefore stand in the line without
-  // gaps.
+  // Hold a frame's beats while its first three are still arriving, so that its results are ready when its
+  // first beat reaches the final stage. Only that frame's beats stop, in stage 0 or stages 0 and 1, and the
+  // stages ahead of it move on every advance and take a gap behind them. A frame's first three beats
+  // therefore stand in the line without gaps, and an earlier frame never waits for a later one.
   assign hold = open_q & (index_q < 4'd3) & ~bb_valid;
-  assign shift = advance & ~hold;
+  assign hold_second = hold & (index_q == 4'd2);
+  assign move0 = advance & ~hold;
+  assign move1 = advance & ~hold_second;
 
   // Mark the stages that hold a beat
-  // The final stage's flag follows every advance, so that a hold leaves the same gap in the window as it would one
-  // stage earlier.
   logic [STAGES-1:0] stage_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
-    end else if (shift) begin
-      stage_valid <= {stage_valid[STAGES-2:0], bb_valid};
     end else if (advance) begin
-      stage_valid[STAGES-1] <= 1'b0;
+      if (move0) begin
+        stage_valid[0] <= bb_valid;
+      end
+      if (move1) begin
+        stage_valid[1] <= stage_valid[0] & move0;
+      end
+      stage_valid[2] <= stage_valid[1] & move1;
+      stage_valid[STAGES-1:3] <= stage_valid[STAGES-2:2];
     end
   end
 
-  // Point at the entry that the next shift fills
-  // Stages 0 to 4 are a ring of entries, and a beat stays in its entry until the pointer comes round again. Stage s
-  // is the entry written s + 1 shifts ago, so each stage is read with the pointer turned back by a fixed amount.
+  // Point at the entries of the new beat and of stages 1 and 4
+  // Stages 0 to 4 are a ring of entries that holds their beats in order, gaps left out, and a beat stays in its
+  // entry until it leaves stage 4. Stage 0's beat is always the newest one written. Stages 1 and 4 each have a
+  // pointer of their own that moves on when a beat leaves that stage, because a hold lets the stages ahead of
+  // a waiting frame move while stages 0 and 1 keep their beats.
   localparam int ENTRIES = STAGES - 1;
-  localparam int READ_COPIES = 16;
+  localparam int READ_COPIES = 8;
 
   logic [ENTRIES-1:0] write_slot;
-  logic [ENTRIES-1:0] read_slot [READ_COPIES];
+  logic [ENTRIES-1:0] line_slot [READ_COPIES];
+  logic [ENTRIES-1:0] enter_slot [READ_COPIES];
+  logic [ENTRIES-1:0] enter_beat_slot;
+  logic               line_leave;
+  logic               enter_leave;
+
+  assign line_leave = move1 & stage_valid[1];
+  assign enter_leave = advance & stage_valid[STAGES-2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_slot <= ENTRIES'(1);
-    end else if (shift) begin
-      write_slot <= {write_slot[ENTRIES-2:0], write_slot[ENTRIES-1]};
+      enter_beat_slot <= ENTRIES'(1);
+    end else begin
+      if (take) begin
+        write_slot <= {write_slot[ENTRIES-2:0], write_slot[ENTRIES-1]};
+      end
+      if (enter_leave) begin
+        enter_beat_slot <= {enter_beat_slot[ENTRIES-2:0], enter_beat_slot[ENTRIES-1]};
+      end
     end
   end
 
-  // Copy the pointer per 64 data bits of each read
+  // Copy the read pointers per 64 data bits
   for (genvar c = 0; c < READ_COPIES; c++) begin : g_read_slot
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        read_slot[c] <= ENTRIES'(1);
-      end else if (shift) begin
-        read_slot[c] <= {read_slot[c][ENTRIES-2:0], read_slot[c][ENTRIES-1]};
+        line_slot[c] <= ENTRIES'(1);
+        enter_slot[c] <= ENTRIES'(1);
+      end else begin
+        if (line_leave) begin
+          line_slot[c] <= {line_slot[c][ENTRIES-2:0], line_slot[c][ENTRIES-1]};
+        end
+        if (enter_leave) begin
+          enter_slot[c] <= {enter_slot[c][ENTRIES-2:0], enter_slot[c][ENTRIES-1]};
+        end
       end
     end
   end
@@ -179,7 +209,7 @@ module tsu_window_delay (
 
     tsu_clock_gate u_entry_gate (
       .clk        (clk),
-      .enable     (shift & bb_valid & write_slot[e]),
+      .enable     (take & write_slot[e]),
       .test_enable(scan_en),
       .gclk       (entry_clk)
     );
@@ -194,9 +224,9 @@ module tsu_window_delay (
   end
 
   // Read the stages
-  // A gap writes no entry, so an empty stage reads an older beat or an entry never written, where a shifting line
-  // kept the last beat to pass. Nothing sees the difference, because the realigner takes line1_data only with
-  // line1_valid, and the reads of stages 0 and 4 are loaded only while those stages hold a beat.
+  // An empty stage reads the next beat to reach it, an older beat or an entry never written. Nothing sees the
+  // difference, because the realigner takes line1_data only with line1_valid, and the reads of stages 0 and 4
+  // are loaded only while those stages hold a beat.
   beat_t        stage0_beat;
   beat_t        enter_beat;
   logic [511:0] line_data;
@@ -207,7 +237,7 @@ module tsu_window_delay (
     enter_beat = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       stage0_beat = stage0_beat | (entry_beat[e] & {$bits(beat_t){write_slot[(e + 1) % ENTRIES]}});
-      enter_beat = enter_beat | (entry_beat[e] & {$bits(beat_t){write_slot[e]}});
+      enter_beat = enter_beat | (entry_beat[e] & {$bits(beat_t){enter_beat_slot[e]}});
     end
   end
 
@@ -216,19 +246,19 @@ module tsu_window_delay (
     enter_data = '0;
     for (int g = 0; g < 8; g++) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        line_data[64*g +: 64] = line_data[64*g +: 64] | (entry_data[e][64*g +: 64] & {64{read_slot[g][(e + 2) % ENTRIES]}});
-        enter_data[64*g +: 64] = enter_data[64*g +: 64] | (entry_data[e][64*g +: 64] & {64{read_slot[8+g][e]}});
+        line_data[64*g +: 64] = line_data[64*g +: 64] | (entry_data[e][64*g +: 64] & {64{line_slot[g][e]}});
+        enter_data[64*g +: 64] = enter_data[64*g +: 64] | (entry_data[e][64*g +: 64] & {64{enter_slot[g][e]}});
       end
     end
   end
 
   // Keep stage 0's index in a register of its own
-  // The realigner judges the stack drop from it on every shift, gaps included, so it must hold the last beat's
-  // index, as it did in the shifting line, and never an entry that was not written.
+  // The realigner judges the stack drop from it whenever stage 0 moves, gaps included, so it must hold the last
+  // beat's index, as it did in the shifting line, and never an entry that was not written.
   logic [3:0]   stage0_index;
 
   always_ff @(posedge clk) begin
-    if (shift & bb_valid) begin
+    if (take) begin
       stage0_index <= beat_index;
     end
   end
@@ -239,14 +269,15 @@ module tsu_window_delay (
   logic [10:0]  stage1_length;
 
   always_ff @(posedge clk) begin
-    if (shift & stage_valid[0]) begin
+    if (move0 & stage_valid[0]) begin
       stage1_beat <= stage0_beat;
       stage1_length <= {stage0_index, 6'd0} + {4'd0, stage0_beat.bytes};
     end
   end
 
   // Share the first two stages with the realigner
-  assign line_hold = hold;
+  assign line0_hold = hold;
+  assign line1_hold = hold_second;
   assign line0_index = stage0_index;
   assign line1_valid = stage_valid[1];
   assign line1_data = line_data;
@@ -282,7 +313,7 @@ module tsu_window_delay (
   fields_t      frame_next;
   logic         frame_load;
 
-  assign frame_load = shift & stage_valid[STAGES-2] & enter_beat.first;
+  assign frame_load = enter_leave & enter_beat.first;
   assign result_pop = frame_load & (result_count != 3'd0);
 
   always_ff @(posedge clk) begin
@@ -351,7 +382,7 @@ module tsu_window_delay (
 
   tsu_clock_gate u_final_gate (
     .clk        (clk),
-    .enable     (shift & stage_valid[STAGES-2]),
+    .enable     (enter_leave),
     .test_enable(scan_en),
     .gclk       (final_clk)
   );
