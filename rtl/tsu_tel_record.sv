@@ -14,6 +14,7 @@ module tsu_tel_record #(
   input  logic                         win_strip,
   input  logic [3:0]                   win_hops,
   input  logic [4:0]                   win_hop_ml,
+  input  logic [9:0]                   win_stack_off,
   input  logic [15:0]                  win_bitmap,
   input  logic [9:0]                   win_session,
   input  logic                         win_erspan3,
@@ -26,12 +27,12 @@ module tsu_tel_record #(
   input  logic                         win_cancel,
   input  logic                         tail,
   input  logic                         frame_loss,
+  input  logic [7:0][3:0]              hop_beat,
   input  logic [TEL_LANES-1:0]         entry_valid,
   input  logic [TEL_LANES-1:0]         entry_side,
   input  logic [TEL_LANES-1:0][2:0]    entry_slot,
   input  logic [TEL_LANES-1:0][127:0]  entry_data,
   input  logic                         buffer_read,
-  output logic                         admit,
   output logic                         low_write,
   output logic [7:0]                   low_address,
   output logic [127:0]                 low_data,
@@ -49,25 +50,24 @@ module tsu_tel_record #(
   localparam int WIDTH = 132;
   localparam int LOW_ITEMS = TEL_LANES + 1;
   localparam int HIGH_ITEMS = TEL_LANES + 2;
-  localparam logic [4:0] DEPTH = 5'(STAGE_DEPTH);
+  localparam logic signed [6:0] QUEUE_ROOM = 7'(STAGE_DEPTH);
 
   logic                   start;
   logic [3:0]             words;
   logic                   record_frame;
+  logic [9:0]             stack_last_word;
   logic                   fits;
-  logic [5:0]             low_demand;
-  logic [5:0]             high_demand;
-  logic [9:0]             buffer_demand;
+  logic                   admit;
   logic [FIELDS-1:0]      new_fields;
   logic [15:0]            sequence_number;
 
   logic                   build_active;
   logic                   build_admitted;
   logic [3:0]             build_hops;
+  logic [3:0]             build_words;
+  logic [5:0]             build_last_beat;
   logic                   build_cancel;
   logic [FIELDS-1:0]      build_fields;
-  logic [3:0]             build_low_promise;
-  logic [3:0]             build_high_promise;
 
   logic                   close_wait;
   logic                   close_now;
@@ -76,19 +76,14 @@ module tsu_tel_record #(
   logic                   close_cancel;
   logic                   close_loss;
   logic [FIELDS-1:0]      close_fields;
-  logic [3:0]             close_low_promise;
-  logic [3:0]             close_high_promise;
   logic [3:0]             close_words;
   logic                   close_good;
   logic [255:0]           close_header;
 
   logic                   owner_close;
-  logic [3:0]             lane_low_pushes;
-  logic [3:0]             lane_high_pushes;
+  logic                   owner_admitted;
   logic                   pad_push;
   logic                   header_push;
-  logic [3:0]             build_low_next;
-  logic [3:0]             build_high_next;
 
   logic [LOW_ITEMS-1:0]              low_push;
   logic [LOW_ITEMS-1:0][WIDTH-1:0]   low_item;
@@ -110,21 +105,99 @@ module tsu_tel_record #(
   logic                   build_clk;
   logic                   close_clk;
 
-  // Admit a record only if every word fits
-  // Every word of the record is reserved at the first beat, in both staging
-  // queues and in the record buffer, so an admitted record can never be cut.
-  // A queue entry leaving on this edge already counts as free, because the
-  // new record's entries reach the queue several cycles later.
+  // Find the record's size and the last beat of its stack
   assign start = win_valid & win_first;
   assign words = 4'd1 + 4'((5'(win_hops) + 5'd1) >> 1);
   assign record_frame = rec_en & win_strip;
-  assign low_demand = 6'(low_count) + 6'(build_low_promise) + 6'(close_low_promise) + 6'(words);
-  assign high_demand = 6'(high_count) + 6'(build_high_promise) + 6'(close_high_promise) + 6'(words);
-  assign buffer_demand = 10'(ram_used) + 10'(words);
-  assign fits = (low_demand <= 6'(DEPTH) + 6'(low_head_valid))
-              & (high_demand <= 6'(DEPTH) + 6'(high_head_valid))
-              & (buffer_demand <= 10'd256);
-  assign admit = start & record_frame & fits;
+  assign stack_last_word = 10'(win_stack_off[9:2]) + 10'(win_hops) * 10'(win_hop_ml) - 10'd1;
+
+  // Judge each half's peak as the record's words arrive
+  // Admission is decided in the second cycle after the first beat, before the record's first word can reach a
+  // staging queue and after the words of every earlier record have reached them. Each queue then drains one word
+  // a cycle, so the record fits if, with its beats back to back and its frame ending with its stack, the queue
+  // never holds more than STAGE_DEPTH words. Word m of a half (from 1) reaches the queue in cycle j after the
+  // decision's next one, and the queue peaks at its count then plus the largest m - j. Beats that come later
+  // than back to back delay the record's words, never the other way, so they only lower the peak.
+  logic                   judge_first;
+  logic                   judge_second;
+  logic [7:0][4:0]        hop_step;
+  logic signed [6:0]      header_lead;
+  logic signed [6:0]      low_lead;
+  logic signed [6:0]      high_lead;
+  logic signed [6:0]      low_lead_q;
+  logic signed [6:0]      high_lead_q;
+
+  // Take each hop in the step of its beat, or one step after the hop that shares its lane, and the hops that
+  // are left in the step after the last beat.
+  always_comb begin
+    int step_limit;
+    int lead;
+
+    step_limit = int'(build_last_beat) + 1;
+    for (int k = 0; k < 8; k++) begin
+      hop_step[k] = 5'(hop_beat[k]);
+      if (k >= TEL_LANES && hop_step[k] <= hop_step[k-TEL_LANES]) begin
+        hop_step[k] = hop_step[k-TEL_LANES] + 5'd1;
+      end
+    end
+    header_lead = 7'(int'(build_words) - int'(build_last_beat));
+    low_lead = header_lead;
+    high_lead = header_lead;
+    for (int k = 0; k < 8; k++) begin
+      lead = k / 2 + 2 - ((int'(hop_step[k]) > step_limit) ? step_limit : int'(hop_step[k]));
+      if (4'(k) < build_hops) begin
+        if (k % 2 == 0 && lead > int'(low_lead)) begin
+          low_lead = 7'(lead);
+        end
+        if (k % 2 == 1 && lead > int'(high_lead)) begin
+          high_lead = 7'(lead);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      judge_first <= 1'b0;
+      judge_second <= 1'b0;
+    end else begin
+      judge_first <= start & record_frame;
+      judge_second <= judge_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (judge_first) begin
+      low_lead_q <= low_lead;
+      high_lead_q <= high_lead;
+    end
+  end
+
+  // Admit a record only if every word fits
+  // The queue counts are taken for the next cycle, when the record's first word can arrive at the earliest.
+  // Record buffer space is reserved for every word, because the port reads only complete records.
+  logic [2:0]             low_arrivals;
+  logic [2:0]             high_arrivals;
+  logic signed [6:0]      low_next;
+  logic signed [6:0]      high_next;
+
+  always_comb begin
+    low_arrivals = '0;
+    high_arrivals = '0;
+    for (int i = 0; i < LOW_ITEMS; i++) begin
+      low_arrivals = low_arrivals + 3'(low_push[i]);
+    end
+    for (int i = 0; i < HIGH_ITEMS; i++) begin
+      high_arrivals = high_arrivals + 3'(high_push[i]);
+    end
+  end
+
+  assign low_next = 7'(low_count) + 7'(low_arrivals) - 7'(low_head_valid);
+  assign high_next = 7'(high_count) + 7'(high_arrivals) - 7'(high_head_valid);
+  assign fits = (low_next + low_lead_q <= QUEUE_ROOM)
+              & (high_next + high_lead_q <= QUEUE_ROOM)
+              & (10'(ram_used) + 10'(build_words) <= 10'd256);
+  assign admit = judge_second & fits;
 
   // Collect the header fields
   assign new_fields = {win_ip_id, win_dst_port, win_src_port, win_dst_ip, win_src_ip, win_gre_seq,
@@ -139,26 +212,11 @@ module tsu_tel_record #(
     end
   end
 
-  // Count the lane entries of each half
+  // Keep lane entries of admitted records only
   // Entries that arrive while a record is closing belong to it, because the
   // next record's first hop cannot leave a lane before that close.
   assign owner_close = close_wait | close_now;
-
-  always_comb begin
-    lane_low_pushes = '0;
-    lane_high_pushes = '0;
-    for (int j = 0; j < TEL_LANES; j++) begin
-      if (entry_valid[j] && !entry_side[j]) begin
-        lane_low_pushes = lane_low_pushes + 4'd1;
-      end
-      if (entry_valid[j] && entry_side[j]) begin
-        lane_high_pushes = lane_high_pushes + 4'd1;
-      end
-    end
-  end
-
-  assign build_low_next = owner_close ? build_low_promise : build_low_promise - lane_low_pushes;
-  assign build_high_next = owner_close ? build_high_promise : build_high_promise - lane_high_pushes;
+  assign owner_admitted = owner_close ? close_admitted : build_admitted;
 
   // Hold the record being built
   tsu_clock_gate u_build_gate (
@@ -181,28 +239,25 @@ module tsu_tel_record #(
       build_active <= 1'b0;
       build_admitted <= 1'b0;
       build_hops <= '0;
+      build_words <= '0;
+      build_last_beat <= '0;
       build_cancel <= 1'b0;
-      build_low_promise <= '0;
-      build_high_promise <= '0;
       ev_drop_full <= 1'b0;
     end else begin
-      ev_drop_full <= start & record_frame & ~fits;
+      ev_drop_full <= judge_second & ~fits;
       if (start) begin
         build_active <= record_frame;
-        build_admitted <= admit;
+        build_admitted <= 1'b0;
         build_hops <= win_hops;
+        build_words <= words;
+        build_last_beat <= stack_last_word[9:4];
         build_cancel <= win_last & win_cancel;
-        build_low_promise <= admit ? words : 4'd0;
-        build_high_promise <= admit ? words : 4'd0;
       end else begin
         if (tail) begin
           build_active <= 1'b0;
           build_admitted <= 1'b0;
-          build_low_promise <= '0;
-          build_high_promise <= '0;
-        end else begin
-          build_low_promise <= build_low_next;
-          build_high_promise <= build_high_next;
+        end else if (judge_second) begin
+          build_admitted <= admit;
         end
         if (win_valid && win_last) begin
           build_cancel <= win_cancel;
@@ -242,8 +297,6 @@ module tsu_tel_record #(
       close_hops <= '0;
       close_cancel <= 1'b0;
       close_loss <= 1'b0;
-      close_low_promise <= '0;
-      close_high_promise <= '0;
       ev_drop_lane <= 1'b0;
       ev_cancel <= 1'b0;
     end else begin
@@ -252,22 +305,13 @@ module tsu_tel_record #(
       if (tail && build_active) begin
         close_wait <= 1'b1;
         close_now <= 1'b0;
-        close_admitted <= build_admitted;
+        close_admitted <= judge_second ? admit : build_admitted;
         close_hops <= build_hops;
         close_cancel <= build_cancel;
         close_loss <= frame_loss;
-        close_low_promise <= build_low_next;
-        close_high_promise <= build_high_next;
       end else begin
         close_wait <= 1'b0;
         close_now <= close_wait;
-        if (close_now) begin
-          close_low_promise <= '0;
-          close_high_promise <= '0;
-        end else if (owner_close) begin
-          close_low_promise <= close_low_promise - lane_low_pushes;
-          close_high_promise <= close_high_promise - lane_high_pushes;
-        end
       end
     end
   end
@@ -293,9 +337,9 @@ module tsu_tel_record #(
   // Items go in lane order, then the pad, then the header. The header must
   // follow every entry of its record, because writing it moves the half's base.
   for (genvar j = 0; j < TEL_LANES; j++) begin : g_items
-    assign low_push[j] = entry_valid[j] & ~entry_side[j];
+    assign low_push[j] = entry_valid[j] & ~entry_side[j] & owner_admitted;
     assign low_item[j] = {1'b0, entry_slot[j], entry_data[j]};
-    assign high_push[j] = entry_valid[j] & entry_side[j];
+    assign high_push[j] = entry_valid[j] & entry_side[j] & owner_admitted;
     assign high_item[j] = {1'b0, entry_slot[j], entry_data[j]};
   end
 
@@ -380,7 +424,7 @@ module tsu_tel_record #(
   assign ram_kept = ram_used
                     - (buffer_read ? 9'd1 : 9'd0)
                     - ((close_now && close_admitted && !close_good) ? 9'(close_words) : 9'd0);
-  assign ram_grown = ram_kept + 9'(words);
+  assign ram_grown = ram_kept + 9'(build_words);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -390,6 +434,7 @@ module tsu_tel_record #(
     end
   end
 
-  assign busy = (ram_used != 9'd0) | low_head_valid | high_head_valid | owner_close | build_admitted;
+  assign busy = (ram_used != 9'd0) | low_head_valid | high_head_valid | owner_close | build_admitted | judge_first
+                | judge_second;
 
 endmodule

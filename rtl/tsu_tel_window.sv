@@ -15,7 +15,7 @@ module tsu_tel_window #(
   input  logic [4:0]                 win_hop_ml,
   input  logic [15:0]                win_bitmap,
   input  logic [9:0]                 win_stack_off,
-  input  logic                       admit,
+  input  logic                       record,
   output logic                       tail,
   output logic                       frame_loss,
   output logic                       step,
@@ -25,6 +25,7 @@ module tsu_tel_window #(
   output logic [TEL_LANES-1:0][2:0]  plan_round,
   output logic [TEL_LANES-1:0][3:0][4:0] plan_field,
   output logic [3:0]                 plan_present,
+  output logic [7:0][3:0]            hop_beat,
   output logic                       busy
 );
 
@@ -125,7 +126,7 @@ module tsu_tel_window #(
     assign new_start_word[k] = new_position[k][3:0];
     assign low_sum = 5'(new_position[k][3:0]) + 5'(span_last);
     assign new_straddle[k] = low_sum[4];
-    assign new_valid[k] = admit & (4'(k) < win_hops);
+    assign new_valid[k] = record & (4'(k) < win_hops);
   end
 
   // Find the field offsets in words
@@ -261,6 +262,11 @@ module tsu_tel_window #(
         loss <= 1'b0;
       end
     end
+  end
+
+  // Give the beat whose step can first take each hop
+  for (genvar k = 0; k < HOPS; k++) begin : g_hop_beat
+    assign hop_beat[k] = start_beat[k] + 4'(straddle[k]);
   end
 
   assign busy = |hop_valid;

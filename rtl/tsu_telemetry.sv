@@ -80,7 +80,7 @@ module tsu_telemetry #(
   logic [3:0]                       request_strobe;
 
   logic                             rec_en;
-  logic                             admit;
+  logic [7:0][3:0]                  hop_beat;
   logic                             tail;
   logic                             frame_loss;
   logic                             step;
@@ -229,7 +229,7 @@ module tsu_telemetry #(
     .win_hop_ml         (window_hop_ml),
     .win_bitmap         (window_bitmap),
     .win_stack_off      (window_stack_off),
-    .admit              (admit),
+    .record             (rec_en & window_strip),
     .tail               (tail),
     .frame_loss         (frame_loss),
     .step               (step),
@@ -239,6 +239,7 @@ module tsu_telemetry #(
     .plan_round         (plan_round),
     .plan_field         (plan_field),
     .plan_present       (plan_present),
+    .hop_beat           (hop_beat),
     .busy               (window_busy)
   );
 
@@ -279,6 +280,7 @@ module tsu_telemetry #(
     .win_strip     (window_strip),
     .win_hops      (window_hops),
     .win_hop_ml    (window_hop_ml),
+    .win_stack_off (window_stack_off),
     .win_bitmap    (window_bitmap),
     .win_session   (window_session),
     .win_erspan3   (window_erspan3),
@@ -291,12 +293,12 @@ module tsu_telemetry #(
     .win_cancel    (window_cancel),
     .tail          (tail),
     .frame_loss    (frame_loss),
+    .hop_beat      (hop_beat),
     .entry_valid   (entry_valid),
     .entry_side    (entry_side),
     .entry_slot    (entry_slot),
     .entry_data    (entry_data),
     .buffer_read   (buffer_read),
-    .admit         (admit),
     .low_write     (low_write),
     .low_address   (low_address),
     .low_data      (low_data),
