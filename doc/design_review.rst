@@ -45,9 +45,9 @@ First review
        filled, so words were lost in mid-record.
      - critical
      - Full load is the 268-byte frame with the four extracted fields (100%
-       of the port). A record is admitted at its frame start only if all its
-       words fit in the staging queue and the record buffer, otherwise it is
-       dropped whole and counted. The specification states the loss rate.
+       of the port). A record is admitted only if all its words can be stored
+       in the staging queues and the record buffer, otherwise it is dropped
+       whole and counted. The specification states the loss rate.
      - ``+test=overload``, back-to-back 140-byte 8-hop frames, 1000 input
        beats in 1,000 cycles, every record complete, drops equal to the
        model's. ``+test=workload`` on the full-load stream, which also gives

@@ -513,8 +513,8 @@ Once traffic has drained, ``FRAMES`` equals ``STRIP`` + ``DECAP`` +
 ``PASS``. While ``REC_EN`` is 1 and the domain is not clamped, every strip
 frame that reaches the telemetry domain adds exactly one to ``REC_SENT``,
 ``REC_DROP_FULL``, ``REC_CANCEL`` or ``REC_DROP_LANE`` once its record has
-left or been dropped. A record that does not fit at the frame's first beat
-counts only in ``REC_DROP_FULL``. Of the admitted records, one whose frame
+left or been dropped. A record that is not admitted counts only in
+``REC_DROP_FULL``. Of the admitted records, one whose frame
 ends inside its stack counts in ``REC_CANCEL``, one whose hops the lanes
 could not all take counts in ``REC_DROP_LANE``, and the rest in
 ``REC_SENT``. A strip frame with zero hops sends a record of one word.
@@ -571,14 +571,14 @@ Where requests meet
        never falls without a transfer. A clamp that rises between records
        cuts nothing and counts nothing.
    * - Record admission and the record buffer filling
-     - Admission is decided at the frame's first beat in the domain and
-       reserves all the words of the record in the staging queue and the
-       record buffer, so later admissions see the reserved space as taken and
-       an admitted record is never cut. A word that leaves the staging queue
-       in the cycle of the decision counts as free, and a word that leaves
-       the record buffer counts as free from the next cycle. A cancelled or lane-dropped
-       record gives its space back when it closes, after its frame's last
-       beat.
+     - Admission is decided in the second cycle after the frame's first beat
+       reaches the domain. A record is admitted only if each staging queue
+       would hold all its words with the frame's remaining beats back to back,
+       and the record buffer has room for all of them next to the records it
+       holds and those admitted, so an admitted record is never cut. A word
+       that leaves the record buffer counts as free from the next cycle. A
+       cancelled or lane-dropped record gives its space back when it closes,
+       after its frame's last beat.
    * - Back-pressure on both sinks
      - ``m_axis_tready`` low stops the read side, and with it the window into
        the telemetry domain. ``rec_tready`` low stops only the record port,

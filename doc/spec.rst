@@ -68,7 +68,10 @@ of any mix of frames.
 
 One global stall, ``advance``, is registered in the egress. Every read-side
 stage moves only when it is 1, and a stage that holds a beat keeps it while it
-is 0.
+is 0. The delay line also keeps a frame's first beats while its first three
+beats are still arriving, so that its parse results are ready when its first
+beat reaches the telemetry window. The beats ahead of them keep moving, so a
+frame never waits for the next frame's source.
 
 The statistics bus (``tsu_stat_pipe``) passes through two stages of plain
 flops on the main rail, without reset or enable and on no scan chain, so its
@@ -471,9 +474,8 @@ ends in exactly one of these outcomes:
      - The record was admitted and every hop was taken.
      - ``REC_SENT``
    * - dropped, full
-     - When the frame's first beat reached the domain, the staging queue
-       ahead of the record buffer's write port and the record buffer could
-       not take all 1 + ceil(hops / 2) words.
+     - At admission, a staging queue or the record buffer could not be sure
+       to store all 1 + ceil(hops / 2) words.
      - ``REC_DROP_FULL``
    * - cancelled
      - The frame ended inside its stack.
@@ -482,30 +484,47 @@ ends in exactly one of these outcomes:
      - The lanes could not take every hop while it was in the window.
      - ``REC_DROP_LANE``
 
-Admission comes first. A record that does not fit is dropped at the frame's
-first beat and counts only as dropped, full, whatever happens to its frame
-later. An admitted record whose frame ends inside its stack counts as
-cancelled. Otherwise, an admitted record whose hops the lanes could not all
-take counts as dropped for the lanes. A cancelled or lane-dropped record gives
-back its reserved space when it closes, after the last beat of its frame.
+Admission comes first. It is decided in the second cycle after the frame's
+first beat reaches the domain. A record that does not fit is dropped then and
+counts only as dropped, full, whatever happens to its frame later. An
+admitted record whose frame ends inside its stack counts as cancelled.
+Otherwise, an admitted record whose hops the lanes could not all take counts
+as dropped for the lanes. A cancelled or lane-dropped record gives back its
+record buffer space when it closes, after the last beat of its frame.
 
-Admission reserves all the words of a record, so an admitted record never
-loses a word later. The staging queue holds ``STAGE_DEPTH`` record words (9 at
-present, set at RTL freeze), and the record buffer, made of the two 256x128
-memories, holds 256. A record fits only if both can take all of its words on
-top of those already reserved. A word that leaves the staging queue in the
-cycle of the decision already counts as free there, because the new record's
-words reach the queue several cycles later. Space that a word frees when it
-leaves the record buffer counts from the cycle after it leaves.
+An admitted record never loses a word later. Each half of a record word
+passes through a staging queue of ``STAGE_DEPTH`` entries (9 at present, set
+at RTL freeze) on its way to the record buffer, which is made of the two
+256x128 memories and holds 256 words. A staging queue writes one word a cycle
+into the record buffer, the rate at which the port reads it. With
+``rec_tready`` high the record buffer therefore never fills, and only the
+staging queues take up a burst of record words.
+
+When admission is decided, the words of every earlier record have reached the
+staging queues and none of the new record's words can have. A record is
+admitted when both of these hold:
+
+* In each half, the staging queue would never hold more than ``STAGE_DEPTH``
+  words if the frame's remaining beats came back to back and the frame ended
+  with its stack. Hop k then reaches its queue two cycles after the step in
+  which the lanes take it (see Lanes and TEL_LANES), and the header word, with
+  the pad word of an odd hop count, two cycles after the step that follows the
+  frame's last beat.
+* The record buffer has room for all the record's words next to the words of
+  the records that it holds and of those admitted and not yet read.
+
+Beats that come later than back to back only delay the record's words, which
+never raises a queue's peak. Space that a word frees when it leaves the
+record buffer counts from the cycle after it leaves.
 With ``REC_EN`` at 0 no record is made and nothing is counted.
 
 Loss under load
 ---------------
 
-The record port moves one word per cycle, so records are lost, dropped whole,
-whenever the frames bring more record words than beats for long enough to fill
-the record buffer, or whenever your collector holds ``rec_tready`` low for
-that long. Full load is back-to-back minimum-size 8-hop frames carrying the
+The record port and the record buffer's write port each move one word per
+cycle. Records are therefore lost, dropped whole, when the frames bring more
+record words than beats for long enough to fill a staging queue, or when your
+collector holds ``rec_tready`` low long enough to fill the record buffer. Full load is back-to-back minimum-size 8-hop frames carrying the
 four extracted fields. Each hop is 5 words (20 bytes), so the frame has
 50 + 42 + 16 + 160 = 268 bytes, which is five beats, and its record is five
 words. That stream uses exactly 100% of the record port and of the record
@@ -538,8 +557,8 @@ Streams with fewer words per hop over-subscribe the port:
      - 200%
      - about 1 in 2
 
-Once the buffer has filled, the share of records sent tends to beats divided
-by words, with ``rec_tready`` held high. The testbench compares each drop
+Once a staging queue has filled, the share of records sent tends to beats
+divided by words, with ``rec_tready`` held high. The testbench compares each drop
 counter with the reference model's, not with this share.
 
 Lanes and TEL_LANES
@@ -1505,17 +1524,19 @@ Release 1.1 keeps the beats of the window delay line in a ring. Up to release
 1.0 the line was six 512-bit stages that shifted every beat through 3,072
 data flops, which drew 9.56 mW of the workload's power on layout R23
 (``runs/r12-power-recovery.rst``). Stages 0 to 4 are now five 512-bit
-entries, each behind its own clock gate. A beat is written once, into the
-entry under a one-hot write pointer, as it enters the line, and each stage is
-read as an AND-OR of the entries under that pointer turned back by the
-stage's place. The final stage stays a register of its own, loaded from the
+entries, each behind its own clock gate, that hold the line's beats in order
+with gaps left out. A beat is written once, into the entry under a one-hot
+write pointer, as it enters the line. Stages 1 and 4 are read as an AND-OR of
+the entries under one-hot pointers of their own, which move on when a beat
+leaves that stage, so the stages ahead of a waiting frame move while its
+first beats stay. The final stage stays a register of its own, loaded from the
 stage 4 read, because its output crosses into the telemetry fence and a read
 through the pointer there would leave that path without slack. At full load
 1,024 data flops load per beat instead of 3,072. The beat details that the
 realigner's look-ahead needs (first, last, byte count, index and length of
-stage 1, index of stage 0) stay registers, loaded as before. A gap writes no
-entry, so an empty stage 1 can show an older beat, but the realigner takes
-stage 1 only for a push, which needs a valid stage. No port sees a
+stage 1, index of stage 0) stay registers, loaded as before. An empty
+stage 1 can show another beat, but the realigner takes stage 1 only for a
+push, which needs a valid stage. No port sees a
 difference: the bench, coverage and mutant checks pass on the ring unchanged,
 a unit bench holds it to a six-stage shifting model in every cycle
 (``tests/unit/tsu_window_delay_tb.sv``), and the placed netlist is proven
