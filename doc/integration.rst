@@ -277,7 +277,8 @@ Clocks
      - 100 MHz
      - APB bridge only, asynchronous to ``clk``
 
-The two clocks need no relation in frequency or phase. In scan shift you run both at 100 MHz. The block gates its own
+The two clocks need no relation in phase. In the functional modes ``clk`` must run at least four times as fast as
+``pclk``. In scan shift you run both at 100 MHz. The block gates its own
 clocks, and you provide each clock free-running. The constraints give 30 ps of setup and 10 ps of hold uncertainty and
 5% derates on cells and nets.
 
@@ -322,7 +323,9 @@ after the core reset.
      - Action
      - Timing
    * - 1
-     - Raise ``pwr_tel_clamp``. To lose no record, wait for ``pwr_tel_idle`` first.
+     - Raise ``pwr_tel_clamp``. To lose no record, wait for ``pwr_tel_idle`` first. ``pwr_tel_idle`` covers the frames
+       that have reached the domain, and strip frames still in the packet path when the clamp rises leave without a
+       record.
      - Registered on the next ``clk`` edge, after which every clamp is on and the domain is held in reset.
    * - 2
      - Cut ``VDD_TEL``.
@@ -335,15 +338,16 @@ after the core reset.
      - At least 4 ``clk`` cycles after the rail is stable.
    * - 5
      - Lower ``pwr_tel_clamp``.
-     - The first frame that starts after this is the first that the domain sees.
+     - Every strip frame whose first beat is taken at the input after the clamp register falls is recorded.
 
 The wait of two cycles covers a pin change that just misses an edge, so the clamps are on before the rail starts to
 fall. While the domain is held, by the clamp or by the core reset, its own clock gate still passes clock edges, so
-that its synchronous reset reaches every flop from any power-up state within the 4 cycles of step 4.
+that its synchronous reset reaches every flop from any power-up state within the 4 cycles of step 4. Keep
+``pwr_tel_clamp`` high for at least 6 ``clk`` cycles each time you raise it, also when ``VDD_TEL`` is not cut.
 
 Keep ``pwr_tel_clamp`` raised from chip power-up until ``VDD_TEL`` is stable. If the controller raises the clamp
 while a record is leaving, the block completes that record with zero words and counts it in ``REC_CUT``.
-``pwr_tel_idle`` is 0 while the domain is clamped. Scan shift forces the clamp off, so ``VDD_TEL`` must be on during
+``pwr_tel_idle`` falls on the ``clk`` edge after the clamp register rises and stays 0 while the domain is clamped. Scan shift forces the clamp off, so ``VDD_TEL`` must be on during
 scan test.
 
 Where several copies share one ``VDD_TEL`` regulator, raise the clamp of every copy on that rail before you cut it,

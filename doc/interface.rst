@@ -478,8 +478,9 @@ at that address plus 4.
        only while ``STRIP_EN`` is 1. The rules are a malformed shim or
        metadata header, more than 8 hops, a stack that ends past byte 640,
        an outer IPv4 total length that does not cover the stack, and a frame
-       that ends before byte E + H + 16. A fragment counts in ``FRAGMENT``
-       alone, whatever its INT holds.
+       that holds fewer than E + H + 16 bytes. Only frames that are not pass
+       and hold at least E + H bytes are counted. A fragment counts in
+       ``FRAGMENT`` alone, whatever its INT holds.
    * - 0x128
      - ``FRAGMENT``
      - Every frame that is not pass and whose complete inner IPv4 header
@@ -487,11 +488,11 @@ at that address plus 4.
        a frame cut before its UDP header. Such a frame is decap only.
    * - 0x130
      - ``TRUNCATED``
-     - Pass frames whose outer headers are valid but that hold fewer than
-       E + 14 bytes
+     - Pass frames that hold fewer than E + 14 bytes but reach the ERSPAN
+       version field, with every outer field up to it accepted
    * - 0x138
      - ``SHORT_STACK``
-     - Strip frames that end inside their stack
+     - Strip frames that hold fewer than E + H + S bytes
    * - 0x140
      - ``REC_CUT``
      - Records that the record port completed with zero words after the
@@ -538,15 +539,15 @@ Where requests meet
      - Outcome
    * - APB access during core reset
      - The bridge sees the core reset through its own synchronizer, which
-       asserts at once. Every access that is open then, or that starts before
-       the reset has been released in ``pclk``, ends with ``apb_pslverr`` and
+       asserts at once. Every access that is open then, or whose access phase
+       comes before the reset has been released in ``pclk``, ends with ``apb_pslverr`` and
        zero data and has no effect. After its reset the core ignores the
        request line until it has seen it low, so a cut access is never
        carried out late.
    * - APB access during ``presetn``
      - While ``presetn`` is low ``apb_pready`` is 0 and no access completes.
-       An access whose access phase had begun before the bridge saw
-       ``presetn`` low is carried out by the core exactly once, and the
+       An access whose access phase the bridge sampled at a ``pclk`` edge
+       before ``presetn`` fell is carried out by the core exactly once, and the
        master gets no completion for it. An access that had not reached its
        access phase is not carried out. The core keeps running.
    * - Counter clear and event in the same cycle
@@ -564,10 +565,12 @@ Where requests meet
        domain is not accessed. An access that was waiting on the domain when
        the clamp rose ends the same way.
    * - Clamp rising mid-record with ``rec_tready`` low
-     - The word on the pins stays there until it is taken. The words the
-       port already holds leave unchanged, the remaining words of the record
-       are sent as zeros with ``rec_tlast`` on the last, and ``REC_CUT``
-       counts the record once when that last word is taken. ``rec_tvalid``
+     - The word on the pins stays there until it is taken. The port completes
+       the record on the pins and, if it already holds the first word of the
+       next record, that record too. Each counts in ``REC_CUT``, once when its
+       last word is taken. The words it holds leave in order whenever they are
+       taken, also after the clamp has fallen again, and the remaining words
+       of each record are sent as zeros with ``rec_tlast`` on the last. ``rec_tvalid``
        never falls without a transfer. A clamp that rises between records
        cuts nothing and counts nothing.
    * - Record admission and the record buffer filling
@@ -608,6 +611,6 @@ Where requests meet
        ``pclk`` cycles. It is carried out once.
    * - First cycle after the clamp falls
      - The domain leaves reset with ``REC_EN`` at 1, its counters at 0 and
-       the record sequence at 0. It sees nothing of a frame already in
-       progress, and the first frame that starts after the clamp falls is
-       the first it records.
+       the record sequence at 0. Every strip frame whose first beat is taken
+       at the input after the clamp register falls is recorded, and a frame
+       taken earlier may or may not be.

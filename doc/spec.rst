@@ -313,7 +313,7 @@ whole 16-bit words, and every byte after them keeps its place in its word.
 A frame that ends inside its stack
 ----------------------------------
 
-A strip frame can end before byte E + H + S although its outer IPv4 total
+A strip frame can hold fewer than E + H + S bytes although its outer IPv4 total
 length covers the stack, for example when it was cut on the way. Its output
 is the inner header alone, unchanged and marked with ``tlast``. The frame is
 counted in ``SHORT_STACK``, and its record is cancelled, so nothing of it
@@ -328,7 +328,9 @@ at 1.0 GHz.
 
 Latency is counted from the edge that accepts the first input beat of a frame
 to the edge that accepts its first output beat, with ``m_axis_tready`` high.
-It is at most 24 cycles for every class. The worst case is a strip frame
+It is at most 24 cycles for every class when the source sends the frame's
+first ten beats, or all of them if fewer, on consecutive cycles, whatever it
+sends after them. The worst case is a strip frame
 whose stack ends in beat 9 (E + H + S = 640), because the UDP checksum needs
 the whole stack. Edge n is the nth edge after the one that accepted beat 0.
 
@@ -672,6 +674,9 @@ Power-up:
 #. Keep ``pwr_tel_clamp`` high for at least 4 more ``clk`` cycles.
 #. Lower ``pwr_tel_clamp``.
 
+Keep ``pwr_tel_clamp`` high for at least 6 ``clk`` cycles each time you raise
+it, also when ``VDD_TEL`` is not cut.
+
 The wait of two cycles covers a pin change that just misses an edge. Such a
 change is registered on the next edge, and the clamps are on before the rail
 starts to fall. The domain's flops are reset synchronously while the clamp is
@@ -679,12 +684,15 @@ raised. While the domain is held, by the clamp or by the core reset, its own
 clock gate at the clock entry still passes clock edges, so that the
 synchronous reset reaches every flop from any power-up state. The wait of 4
 cycles after the rail is restored lets the reset reach every flop before the
-clamp falls. The first frame
-that starts after that is the first that the domain sees.
+clamp falls. Every strip frame whose first beat is taken at the input after
+the clamp register falls is recorded, and a frame taken earlier may or may
+not be.
 
-When the clamp rises while a record is leaving, the record port completes the
-record. The words it already holds leave unchanged, the rest of the record is
-sent as zero words with ``rec_tlast`` on the last, and ``REC_CUT`` counts it.
+When the clamp rises while a record is leaving, the port completes the record
+on the pins and, if it already holds the first word of the next record, that
+record too. Each counts in ``REC_CUT``. The words it holds leave in order
+whenever they are taken, also after the clamp has fallen again, and the rest
+of each record is sent as zero words with ``rec_tlast`` on the last.
 Records that had not started to leave are lost with the domain. To avoid
 losing any, the power controller can wait for ``pwr_tel_idle`` before it
 raises the clamp.
@@ -705,7 +713,8 @@ Clocks, resets and crossings
        bus
    * - ``pclk``
      - 100 MHz
-     - APB bridge. Asynchronous to ``clk``.
+     - APB bridge. Asynchronous to ``clk``, which must run at least four
+       times as fast in the functional modes.
 
 In the ``shift`` mode every clock runs at 100 MHz.
 
@@ -791,10 +800,11 @@ No port accepts a transfer while the logic behind it is in reset.
      - Effect
    * - ``rst_n``
      - All ``clk`` state is cleared, registers and counters included, and the
-       telemetry domain is reset and clamped. While it lasts,
-       ``s_axis_tready``, ``m_axis_tvalid``, ``rec_tvalid`` and
-       ``pwr_tel_idle`` are 0, and every APB access ends with
-       ``apb_pslverr`` and zero data. The first beat accepted after the reset
+       telemetry domain is reset and clamped. From the first ``clk`` edge
+       after ``rst_n`` falls, ``s_axis_tready``, ``m_axis_tvalid``,
+       ``rec_tvalid`` and ``pwr_tel_idle`` are 0. A transfer at that edge
+       belongs to the frame or record that the reset cuts. Every APB access
+       ends with ``apb_pslverr`` and zero data while the reset lasts. The first beat accepted after the reset
        starts a new frame, the first beat sent starts a new frame, and the
        first record word sent starts a new record. A frame or record that the
        reset cut is not completed, so the source, the packet sink and the
@@ -811,8 +821,8 @@ No port accepts a transfer while the logic behind it is in reset.
        the record sequence restarts at 0.
 
 The bridge learns of a core reset through its own synchronizer, which asserts
-at once. Any access that is open then, or that starts before the core reset
-has been released in ``pclk``, ends with an error. After its reset the core
+at once. Any access that is open then, or whose access phase comes before
+the core reset has been released in ``pclk``, ends with an error. After its reset the core
 ignores the request line until it has seen it low, so an access that the reset
 cut is never carried out late.
 
