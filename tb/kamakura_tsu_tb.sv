@@ -139,6 +139,9 @@ module kamakura_tsu_tb;
   int source_idle;
   int source_gap_percent;
   bit source_pause;
+  int pause_frame;
+  int pause_beat;
+  int pause_left;
   longint input_beats;
   longint frames_accepted;
   int frame_count;
@@ -283,6 +286,7 @@ module kamakura_tsu_tb;
     bit [511:0] data;
     bit [63:0] keep;
     int count;
+    bit pausing;
     if (s_axis_tvalid && !s_axis_tready && source_busy) return;
     if (!source_busy && !source_pause && source_pending.size() > 0) begin
       source_item = source_pending.pop_front();
@@ -290,8 +294,11 @@ module kamakura_tsu_tb;
       source_beat = 0;
       source_idle = source_item.idle_before;
     end
-    if (!source_busy || (source_idle > 0 && rst_n) || (source_gap_percent > 0 && bench_rng.chance(source_gap_percent))) begin
+    pausing = source_busy && source_item.number == pause_frame && source_beat == pause_beat && pause_left > 0;
+    if (!source_busy || (source_idle > 0 && rst_n) || (source_gap_percent > 0 && bench_rng.chance(source_gap_percent)) ||
+        pausing) begin
       if (source_idle > 0) source_idle--;
+      if (pausing) pause_left--;
       s_axis_tvalid <= 1'b0;
       s_axis_tdata <= '0;
       s_axis_tkeep <= '0;
@@ -1463,6 +1470,63 @@ module kamakura_tsu_tb;
     check_counters();
   endtask
 
+  // Handshake times for the timing runs
+  // The probe keeps its own cycle count, because its edge may run before or after the cycle step.
+  longint probe_cycle;
+  bit probe_on;
+  bit probe_in_open;
+  bit probe_out_open;
+  bit probe_record_open;
+  longint probe_in_beats[$];
+  longint probe_in_first[$];
+  longint probe_in_last[$];
+  longint probe_out_first[$];
+  longint probe_out_last[$];
+  bit [31:0] probe_record_gre[$];
+  longint probe_record_end[$];
+
+  initial begin
+    probe_cycle = 0;
+    probe_on = 0;
+  end
+
+  always @(posedge clk) begin
+    probe_cycle++;
+    if (probe_on && rst_n) begin
+      if (s_axis_tvalid && s_axis_tready) begin
+        probe_in_beats.push_back(probe_cycle);
+        if (!probe_in_open) probe_in_first.push_back(probe_cycle);
+        if (s_axis_tlast) probe_in_last.push_back(probe_cycle);
+        probe_in_open = !s_axis_tlast;
+      end
+      if (m_axis_tvalid && m_axis_tready) begin
+        if (!probe_out_open) probe_out_first.push_back(probe_cycle);
+        if (m_axis_tlast) probe_out_last.push_back(probe_cycle);
+        probe_out_open = !m_axis_tlast;
+      end
+      if (rec_tvalid && rec_tready) begin
+        if (!probe_record_open) probe_record_gre.push_back(rec_tdata[95:64]);
+        if (rec_tlast) probe_record_end.push_back(probe_cycle);
+        probe_record_open = !rec_tlast;
+      end
+    end
+  end
+
+  // Start probing with the block empty
+  function automatic void probe_start();
+    probe_in_open = 0;
+    probe_out_open = 0;
+    probe_record_open = 0;
+    probe_in_beats.delete();
+    probe_in_first.delete();
+    probe_in_last.delete();
+    probe_out_first.delete();
+    probe_out_last.delete();
+    probe_record_gre.delete();
+    probe_record_end.delete();
+    probe_on = 1;
+  endfunction
+
   // Bench set-up and test choice
   initial begin
     rst_n = 1'b1;
@@ -1496,6 +1560,9 @@ module kamakura_tsu_tb;
     source_idle = 0;
     source_gap_percent = 0;
     source_pause = 0;
+    pause_frame = -1;
+    pause_beat = 0;
+    pause_left = 0;
     input_beats = 0;
     frames_accepted = 0;
     frame_count = 0;
