@@ -74,7 +74,8 @@
       "+test=clamp",
       "+test=resets",
       "+test=registers",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=source_pause"
     ]
   },
   "spec": "doc/spec.rst",

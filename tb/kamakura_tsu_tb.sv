@@ -1527,6 +1527,150 @@ module kamakura_tsu_tb;
     probe_on = 1;
   endfunction
 
+  function automatic string paused_frame_name(int kind);
+    case (kind)
+      0: return "700-byte strip frame";
+      1: return "300-byte decap frame";
+      default: return "300-byte pass frame";
+    endcase
+  endfunction
+
+  // Frame A of the pause runs
+  function automatic tsu_frame_item paused_frame_item(int kind);
+    tsu_frame_spec spec;
+    frame_class_t wanted;
+    tsu_frame_item item;
+    spec = generator.full_load_spec(32'h1000_0000 + frame_count);
+    case (kind)
+      0: begin
+        wanted = CLASS_STRIP;
+        spec.hops = 7;
+        spec.hop_ml = 19;
+        spec.payload = 60;
+        item = make_item(generator.build(spec), 4);
+      end
+      1: begin
+        wanted = CLASS_DECAP;
+        spec.dst_port = 16'd4789;
+        spec.has_int = 0;
+        spec.payload = 208;
+        item = make_item(generator.build(spec), 4);
+      end
+      default: begin
+        wanted = CLASS_PASS;
+        item = make_item(generator.plain_frame(300), 4);
+      end
+    endcase
+
+    // Hold the model to the intended class and length, with every hop taken
+    if (item.expected.frame_class != wanted || item.expected.lane_drop || item.bytes.size() != (kind == 0 ? 700 : 300))
+      bench_error($sformatf("%s: model gives %s", paused_frame_name(kind), item.expected.summary));
+    return item;
+  endfunction
+
+  // Send frame A, then frame B with its source stopped for a while before beat pause_at
+  // Delays count from A's last input beat. A record delay of -1 means that A has no record.
+  task automatic time_paused_pair(int kind, int pause_at, int pause_cycles, output int latency, output int tail,
+                                  output int record_tail);
+    tsu_frame_item first;
+    tsu_frame_item second;
+    string name;
+    int beats;
+    longint resumed;
+    name = paused_frame_name(kind);
+    first = paused_frame_item(kind);
+    second = make_item(generator.plain_frame(256));
+    beats = (first.bytes.size() + 63) / 64;
+    pause_frame = second.number;
+    pause_beat = pause_at;
+    pause_left = pause_cycles;
+    probe_start();
+    source_pending.push_back(first);
+    source_pending.push_back(second);
+    drain();
+    probe_on = 0;
+    pause_frame = -1;
+    latency = -1;
+    tail = -1;
+    record_tail = -1;
+    if (probe_in_beats.size() != beats + 4 || probe_out_first.size() != 2 || probe_out_last.size() != 2) begin
+      bench_error($sformatf("%s: %0d input beats, %0d output frames, expected %0d and 2", name, probe_in_beats.size(),
+                            probe_out_last.size(), beats + 4));
+      return;
+    end
+
+    // Check that A and B came one beat a cycle, with the pause before B's beat pause_at
+    resumed = probe_in_beats[beats + pause_at - 1] + pause_cycles + 1;
+    if (probe_in_last[0] != probe_in_first[0] + beats - 1 || probe_in_first[1] != probe_in_last[0] + 1 ||
+        probe_in_beats[beats + pause_at] != resumed)
+      bench_error($sformatf("%s: input beats not in the intended cycles", name));
+
+    latency = int'(probe_out_first[0] - probe_in_first[0]);
+    tail = int'(probe_out_last[0] - probe_in_last[0]);
+    if (kind != 0) return;
+    foreach (probe_record_gre[i])
+      if (probe_record_gre[i] == first.expected.gre_seq) record_tail = int'(probe_record_end[i] - probe_in_last[0]);
+    if (record_tail < 0) bench_error($sformatf("%s: no record, pause of %0d before beat %0d of the next frame", name,
+                                               pause_cycles, pause_at));
+  endtask
+
+  function automatic string pause_figures(int latency, int tail, int record_tail);
+    string text;
+    text = $sformatf("first beat after %0d cycles, last beat %0d cycles after the last input beat", latency, tail);
+    if (record_tail >= 0) text = {text, $sformatf(", record done after %0d", record_tail)};
+    return text;
+  endfunction
+
+  // Frame followed by one or two beats of the next frame and a pause of its source
+  // A paused pair may finish up to PAUSE_SLACK cycles later than the same pair without the pause. Only the
+  // first-beat latency has a fixed limit, and the line may need a step or two more to empty when no beat follows.
+  localparam int PAUSE_SLACK = 2;
+
+  task automatic run_source_pause();
+    int pauses[3] = '{5, 40, 400};
+    int latency;
+    int tail;
+    int record_tail;
+    int base_latency;
+    int base_tail;
+    int base_record;
+    int worst_latency;
+    string name;
+    string where;
+    open_domain();
+    worst_latency = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+
+      // Time the pair without a pause
+      name = paused_frame_name(kind);
+      time_paused_pair(kind, 1, 0, base_latency, base_tail, base_record);
+      progress({name, " without a pause: ", pause_figures(base_latency, base_tail, base_record)});
+      if (base_latency > LATENCY_LIMIT)
+        bench_error($sformatf("%s without a pause: first-beat latency %0d cycles, limit %0d", name, base_latency,
+                              LATENCY_LIMIT));
+
+      // Pause after B's beat 0 and after its beat 1
+      for (int pause_at = 1; pause_at <= 2; pause_at++) begin
+        foreach (pauses[p]) begin
+          where = $sformatf("%s, %0d-cycle pause after beat %0d of the next frame", name, pauses[p], pause_at - 1);
+          time_paused_pair(kind, pause_at, pauses[p], latency, tail, record_tail);
+          progress({where, ": ", pause_figures(latency, tail, record_tail)});
+          if (latency > worst_latency) worst_latency = latency;
+          if (latency > LATENCY_LIMIT)
+            bench_error($sformatf("%s: first-beat latency %0d cycles, limit %0d", where, latency, LATENCY_LIMIT));
+          if (tail > base_tail + PAUSE_SLACK)
+            bench_error($sformatf("%s: last output beat %0d cycles after the last input beat, %0d without the pause",
+                                  where, tail, base_tail));
+          if (kind == 0 && record_tail > base_record + PAUSE_SLACK)
+            bench_error($sformatf("%s: record done %0d cycles after the last input beat, %0d without the pause", where,
+                                  record_tail, base_record));
+        end
+      end
+    end
+    $display("FIGURE paused_first_beat_latency_cycles %0d", worst_latency);
+    check_counters();
+  endtask
+
   // Bench set-up and test choice
   initial begin
     rst_n = 1'b1;
@@ -1612,6 +1756,7 @@ module kamakura_tsu_tb;
       "resets": run_resets();
       "registers": run_registers();
       "lanes": run_lanes();
+      "source_pause": run_source_pause();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
