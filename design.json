@@ -75,7 +75,8 @@
       "+test=resets",
       "+test=registers",
       "+test=lanes",
-      "+test=source_pause"
+      "+test=source_pause",
+      "+test=record_admission"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1671,6 +1671,120 @@ module kamakura_tsu_tb;
     check_counters();
   endtask
 
+  // Strip frame of one-word hops, 92 + 16 + 4 x hops bytes
+  function automatic tsu_frame_spec short_hop_spec(int hops);
+    tsu_frame_spec spec;
+    spec = generator.full_load_spec(0);
+    spec.hops = hops;
+    spec.hop_ml = 1;
+    spec.bitmap = BITMAP_SWITCH_ID;
+    return spec;
+  endfunction
+
+  // Two strip frames at an idle domain with an empty record buffer, both records expected
+  task automatic check_record_pair(int hops, int gap);
+    longint sent_start;
+    longint sent_end;
+    longint full_start;
+    longint full_end;
+    int seen_start;
+    int seen;
+    string name;
+    name = $sformatf("pair of %0d-byte frames of %0d one-word hops, %s", 108 + 4 * hops, hops,
+                     gap == 0 ? "back to back" : $sformatf("%0d idle cycle%s apart", gap, gap == 1 ? "" : "s"));
+    apb_expect(REG_TEL_STATUS, 32'h1000, 32'h11FF);
+    read_counter(REG_REC_SENT, sent_start);
+    read_counter(REG_REC_DROP_FULL, full_start);
+    seen_start = records.epoch_records;
+    probe_start();
+    send_spec(short_hop_spec(hops), 4);
+    send_spec(short_hop_spec(hops), gap);
+    drain();
+    probe_on = 0;
+    if (probe_in_first.size() != 2 || probe_in_first[1] != probe_in_last[0] + gap + 1 ||
+        probe_in_last[0] != probe_in_first[0] + 2 || probe_in_last[1] != probe_in_first[1] + 2)
+      bench_error($sformatf("%s: input beats not in the intended cycles", name));
+    read_counter(REG_REC_SENT, sent_end);
+    read_counter(REG_REC_DROP_FULL, full_end);
+    seen = records.epoch_records - seen_start;
+    progress($sformatf("%s: REC_SENT +%0d, REC_DROP_FULL +%0d, records seen %0d", name, sent_end - sent_start,
+                       full_end - full_start, seen));
+    if (sent_end - sent_start != 2 || full_end != full_start || seen != 2)
+      bench_error($sformatf("%s: %0d of 2 records sent, REC_DROP_FULL +%0d, expected 2 and +0", name, seen,
+                            full_end - full_start));
+  endtask
+
+  // Share of records sent in a long back-to-back stream
+  // The share tends to beats over words once the record buffer has filled. Every word that the staging queue
+  // and the buffer hold when the stream ends still leaves, so the upper bound adds RECORD_ROOM words.
+  localparam int RECORD_ROOM = 9 + 256;
+  localparam real SHARE_TOLERANCE = 0.03;
+
+  task automatic check_record_share(tsu_frame_spec shape, int count);
+    longint sent_start;
+    longint sent_end;
+    longint full_start;
+    longint full_end;
+    int bytes;
+    int beats;
+    int words;
+    real ratio;
+    real share;
+    real low;
+    real high;
+    bytes = shape.full_length();
+    beats = (bytes + 63) / 64;
+    words = 1 + (shape.hops + 1) / 2;
+    ratio = beats >= words ? 1.0 : real'(beats) / real'(words);
+    low = beats >= words ? 1.0 : ratio - SHARE_TOLERANCE;
+    high = ratio + SHARE_TOLERANCE + real'(RECORD_ROOM) / real'(words * count);
+    if (high > 1.0) high = 1.0;
+    read_counter(REG_REC_SENT, sent_start);
+    read_counter(REG_REC_DROP_FULL, full_start);
+    progress($sformatf("%0d frames of %0d bytes back to back, %0d beats and %0d record words each", count, bytes,
+                       beats, words));
+    for (int i = 0; i < count; i++) begin
+      tsu_frame_spec spec;
+      spec = generator.full_load_spec(0);
+      spec.hops = shape.hops;
+      spec.hop_ml = shape.hop_ml;
+      spec.bitmap = shape.bitmap;
+      send_spec(spec);
+    end
+    drain();
+    read_counter(REG_REC_SENT, sent_end);
+    read_counter(REG_REC_DROP_FULL, full_end);
+    share = real'(sent_end - sent_start) / real'(count);
+    progress($sformatf("%0d-byte stream: %0d of %0d records sent, %0d dropped full, share %0.3f, expected %0.3f to %0.3f",
+                       bytes, sent_end - sent_start, count, full_end - full_start, share, low, high));
+    $display("FIGURE record_share_%0d_bytes %0.3f", bytes, share);
+    if (share < low || share > high)
+      bench_error($sformatf("%0d-byte stream: record share %0.3f (%0d of %0d), expected %0.3f to %0.3f", bytes, share,
+                            sent_end - sent_start, count, low, high));
+    if (sent_end - sent_start + full_end - full_start != count)
+      bench_error($sformatf("%0d-byte stream: %0d records sent and %0d dropped full for %0d frames", bytes,
+                            sent_end - sent_start, full_end - full_start, count));
+  endtask
+
+  // Records dropped at admission with room to spare
+  task automatic run_record_admission();
+    tsu_frame_spec shape;
+    open_domain();
+    apb_expect(REG_TEL_CTRL, 32'h1);
+
+    // Pairs back to back, then with one idle cycle
+    check_record_pair(8, 0);
+    check_record_pair(7, 0);
+    check_record_pair(8, 1);
+
+    // Streams of the loss table
+    check_record_share(short_hop_spec(8), 2999);
+    check_record_share(short_hop_spec(5), 2999);
+    shape = generator.full_load_spec(0);
+    check_record_share(shape, 600);
+    check_counters();
+  endtask
+
   // Bench set-up and test choice
   initial begin
     rst_n = 1'b1;
@@ -1757,6 +1871,7 @@ module kamakura_tsu_tb;
       "registers": run_registers();
       "lanes": run_lanes();
       "source_pause": run_source_pause();
+      "record_admission": run_record_admission();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
