@@ -74,7 +74,9 @@
       "+test=clamp",
       "+test=resets",
       "+test=registers",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=source_pause",
+      "+test=record_admission"
     ]
   },
   "spec": "doc/spec.rst",

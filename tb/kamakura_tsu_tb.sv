@@ -139,6 +139,9 @@ module kamakura_tsu_tb;
   int source_idle;
   int source_gap_percent;
   bit source_pause;
+  int pause_frame;
+  int pause_beat;
+  int pause_left;
   longint input_beats;
   longint frames_accepted;
   int frame_count;
@@ -283,6 +286,7 @@ module kamakura_tsu_tb;
     bit [511:0] data;
     bit [63:0] keep;
     int count;
+    bit pausing;
     if (s_axis_tvalid && !s_axis_tready && source_busy) return;
     if (!source_busy && !source_pause && source_pending.size() > 0) begin
       source_item = source_pending.pop_front();
@@ -290,8 +294,11 @@ module kamakura_tsu_tb;
       source_beat = 0;
       source_idle = source_item.idle_before;
     end
-    if (!source_busy || (source_idle > 0 && rst_n) || (source_gap_percent > 0 && bench_rng.chance(source_gap_percent))) begin
+    pausing = source_busy && source_item.number == pause_frame && source_beat == pause_beat && pause_left > 0;
+    if (!source_busy || (source_idle > 0 && rst_n) || (source_gap_percent > 0 && bench_rng.chance(source_gap_percent)) ||
+        pausing) begin
       if (source_idle > 0) source_idle--;
+      if (pausing) pause_left--;
       s_axis_tvalid <= 1'b0;
       s_axis_tdata <= '0;
       s_axis_tkeep <= '0;
@@ -1463,6 +1470,321 @@ module kamakura_tsu_tb;
     check_counters();
   endtask
 
+  // Handshake times for the timing runs
+  // The probe keeps its own cycle count, because its edge may run before or after the cycle step.
+  longint probe_cycle;
+  bit probe_on;
+  bit probe_in_open;
+  bit probe_out_open;
+  bit probe_record_open;
+  longint probe_in_beats[$];
+  longint probe_in_first[$];
+  longint probe_in_last[$];
+  longint probe_out_first[$];
+  longint probe_out_last[$];
+  bit [31:0] probe_record_gre[$];
+  longint probe_record_end[$];
+
+  initial begin
+    probe_cycle = 0;
+    probe_on = 0;
+  end
+
+  always @(posedge clk) begin
+    probe_cycle++;
+    if (probe_on && rst_n) begin
+      if (s_axis_tvalid && s_axis_tready) begin
+        probe_in_beats.push_back(probe_cycle);
+        if (!probe_in_open) probe_in_first.push_back(probe_cycle);
+        if (s_axis_tlast) probe_in_last.push_back(probe_cycle);
+        probe_in_open = !s_axis_tlast;
+      end
+      if (m_axis_tvalid && m_axis_tready) begin
+        if (!probe_out_open) probe_out_first.push_back(probe_cycle);
+        if (m_axis_tlast) probe_out_last.push_back(probe_cycle);
+        probe_out_open = !m_axis_tlast;
+      end
+      if (rec_tvalid && rec_tready) begin
+        if (!probe_record_open) probe_record_gre.push_back(rec_tdata[95:64]);
+        if (rec_tlast) probe_record_end.push_back(probe_cycle);
+        probe_record_open = !rec_tlast;
+      end
+    end
+  end
+
+  // Start probing with the block empty
+  function automatic void probe_start();
+    probe_in_open = 0;
+    probe_out_open = 0;
+    probe_record_open = 0;
+    probe_in_beats.delete();
+    probe_in_first.delete();
+    probe_in_last.delete();
+    probe_out_first.delete();
+    probe_out_last.delete();
+    probe_record_gre.delete();
+    probe_record_end.delete();
+    probe_on = 1;
+  endfunction
+
+  function automatic string paused_frame_name(int kind);
+    case (kind)
+      0: return "700-byte strip frame";
+      1: return "300-byte decap frame";
+      default: return "300-byte pass frame";
+    endcase
+  endfunction
+
+  // Frame A of the pause runs
+  function automatic tsu_frame_item paused_frame_item(int kind);
+    tsu_frame_spec spec;
+    frame_class_t wanted;
+    tsu_frame_item item;
+    spec = generator.full_load_spec(32'h1000_0000 + frame_count);
+    case (kind)
+      0: begin
+        wanted = CLASS_STRIP;
+        spec.hops = 7;
+        spec.hop_ml = 19;
+        spec.payload = 60;
+        item = make_item(generator.build(spec), 4);
+      end
+      1: begin
+        wanted = CLASS_DECAP;
+        spec.dst_port = 16'd4789;
+        spec.has_int = 0;
+        spec.payload = 208;
+        item = make_item(generator.build(spec), 4);
+      end
+      default: begin
+        wanted = CLASS_PASS;
+        item = make_item(generator.plain_frame(300), 4);
+      end
+    endcase
+
+    // Hold the model to the intended class and length, with every hop taken
+    if (item.expected.frame_class != wanted || item.expected.lane_drop || item.bytes.size() != (kind == 0 ? 700 : 300))
+      bench_error($sformatf("%s: model gives %s", paused_frame_name(kind), item.expected.summary));
+    return item;
+  endfunction
+
+  // Send frame A, then frame B with its source stopped for a while before beat pause_at
+  // Delays count from A's last input beat. A record delay of -1 means that A has no record.
+  task automatic time_paused_pair(int kind, int pause_at, int pause_cycles, output int latency, output int tail,
+                                  output int record_tail);
+    tsu_frame_item first;
+    tsu_frame_item second;
+    string name;
+    int beats;
+    longint resumed;
+    name = paused_frame_name(kind);
+    first = paused_frame_item(kind);
+    second = make_item(generator.plain_frame(256));
+    beats = (first.bytes.size() + 63) / 64;
+    pause_frame = second.number;
+    pause_beat = pause_at;
+    pause_left = pause_cycles;
+    probe_start();
+    source_pending.push_back(first);
+    source_pending.push_back(second);
+    drain();
+    probe_on = 0;
+    pause_frame = -1;
+    latency = -1;
+    tail = -1;
+    record_tail = -1;
+    if (probe_in_beats.size() != beats + 4 || probe_out_first.size() != 2 || probe_out_last.size() != 2) begin
+      bench_error($sformatf("%s: %0d input beats, %0d output frames, expected %0d and 2", name, probe_in_beats.size(),
+                            probe_out_last.size(), beats + 4));
+      return;
+    end
+
+    // Check that A and B came one beat a cycle, with the pause before B's beat pause_at
+    resumed = probe_in_beats[beats + pause_at - 1] + pause_cycles + 1;
+    if (probe_in_last[0] != probe_in_first[0] + beats - 1 || probe_in_first[1] != probe_in_last[0] + 1 ||
+        probe_in_beats[beats + pause_at] != resumed)
+      bench_error($sformatf("%s: input beats not in the intended cycles", name));
+
+    latency = int'(probe_out_first[0] - probe_in_first[0]);
+    tail = int'(probe_out_last[0] - probe_in_last[0]);
+    if (kind != 0) return;
+    foreach (probe_record_gre[i])
+      if (probe_record_gre[i] == first.expected.gre_seq) record_tail = int'(probe_record_end[i] - probe_in_last[0]);
+    if (record_tail < 0) bench_error($sformatf("%s: no record, pause of %0d before beat %0d of the next frame", name,
+                                               pause_cycles, pause_at));
+  endtask
+
+  function automatic string pause_figures(int latency, int tail, int record_tail);
+    string text;
+    text = $sformatf("first beat after %0d cycles, last beat %0d cycles after the last input beat", latency, tail);
+    if (record_tail >= 0) text = {text, $sformatf(", record done after %0d", record_tail)};
+    return text;
+  endfunction
+
+  // Frame followed by one or two beats of the next frame and a pause of its source
+  // A paused pair may finish up to PAUSE_SLACK cycles later than the same pair without the pause. Only the
+  // first-beat latency has a fixed limit, and the line may need a step or two more to empty when no beat follows.
+  localparam int PAUSE_SLACK = 2;
+
+  task automatic run_source_pause();
+    int pauses[3] = '{5, 40, 400};
+    int latency;
+    int tail;
+    int record_tail;
+    int base_latency;
+    int base_tail;
+    int base_record;
+    int worst_latency;
+    string name;
+    string where;
+    open_domain();
+    worst_latency = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+
+      // Time the pair without a pause
+      name = paused_frame_name(kind);
+      time_paused_pair(kind, 1, 0, base_latency, base_tail, base_record);
+      progress({name, " without a pause: ", pause_figures(base_latency, base_tail, base_record)});
+      if (base_latency > LATENCY_LIMIT)
+        bench_error($sformatf("%s without a pause: first-beat latency %0d cycles, limit %0d", name, base_latency,
+                              LATENCY_LIMIT));
+
+      // Pause after B's beat 0 and after its beat 1
+      for (int pause_at = 1; pause_at <= 2; pause_at++) begin
+        foreach (pauses[p]) begin
+          where = $sformatf("%s, %0d-cycle pause after beat %0d of the next frame", name, pauses[p], pause_at - 1);
+          time_paused_pair(kind, pause_at, pauses[p], latency, tail, record_tail);
+          progress({where, ": ", pause_figures(latency, tail, record_tail)});
+          if (latency > worst_latency) worst_latency = latency;
+          if (latency > LATENCY_LIMIT)
+            bench_error($sformatf("%s: first-beat latency %0d cycles, limit %0d", where, latency, LATENCY_LIMIT));
+          if (tail > base_tail + PAUSE_SLACK)
+            bench_error($sformatf("%s: last output beat %0d cycles after the last input beat, %0d without the pause",
+                                  where, tail, base_tail));
+          if (kind == 0 && record_tail > base_record + PAUSE_SLACK)
+            bench_error($sformatf("%s: record done %0d cycles after the last input beat, %0d without the pause", where,
+                                  record_tail, base_record));
+        end
+      end
+    end
+    $display("FIGURE paused_first_beat_latency_cycles %0d", worst_latency);
+    check_counters();
+  endtask
+
+  // Strip frame of one-word hops, 92 + 16 + 4 x hops bytes
+  function automatic tsu_frame_spec short_hop_spec(int hops);
+    tsu_frame_spec spec;
+    spec = generator.full_load_spec(0);
+    spec.hops = hops;
+    spec.hop_ml = 1;
+    spec.bitmap = BITMAP_SWITCH_ID;
+    return spec;
+  endfunction
+
+  // Two strip frames at an idle domain with an empty record buffer, both records expected
+  task automatic check_record_pair(int hops, int gap);
+    longint sent_start;
+    longint sent_end;
+    longint full_start;
+    longint full_end;
+    int seen_start;
+    int seen;
+    string name;
+    name = $sformatf("pair of %0d-byte frames of %0d one-word hops, %s", 108 + 4 * hops, hops,
+                     gap == 0 ? "back to back" : $sformatf("%0d idle cycle%s apart", gap, gap == 1 ? "" : "s"));
+    apb_expect(REG_TEL_STATUS, 32'h1000, 32'h11FF);
+    read_counter(REG_REC_SENT, sent_start);
+    read_counter(REG_REC_DROP_FULL, full_start);
+    seen_start = records.epoch_records;
+    probe_start();
+    send_spec(short_hop_spec(hops), 4);
+    send_spec(short_hop_spec(hops), gap);
+    drain();
+    probe_on = 0;
+    if (probe_in_first.size() != 2 || probe_in_first[1] != probe_in_last[0] + gap + 1 ||
+        probe_in_last[0] != probe_in_first[0] + 2 || probe_in_last[1] != probe_in_first[1] + 2)
+      bench_error($sformatf("%s: input beats not in the intended cycles", name));
+    read_counter(REG_REC_SENT, sent_end);
+    read_counter(REG_REC_DROP_FULL, full_end);
+    seen = records.epoch_records - seen_start;
+    progress($sformatf("%s: REC_SENT +%0d, REC_DROP_FULL +%0d, records seen %0d", name, sent_end - sent_start,
+                       full_end - full_start, seen));
+    if (sent_end - sent_start != 2 || full_end != full_start || seen != 2)
+      bench_error($sformatf("%s: %0d of 2 records sent, REC_DROP_FULL +%0d, expected 2 and +0", name, seen,
+                            full_end - full_start));
+  endtask
+
+  // Share of records sent in a long back-to-back stream
+  // The share tends to beats over words once the record buffer has filled. Every word that the staging queue
+  // and the buffer hold when the stream ends still leaves, so the upper bound adds RECORD_ROOM words.
+  localparam int RECORD_ROOM = 9 + 256;
+  localparam real SHARE_TOLERANCE = 0.03;
+
+  task automatic check_record_share(tsu_frame_spec shape, int count);
+    longint sent_start;
+    longint sent_end;
+    longint full_start;
+    longint full_end;
+    int bytes;
+    int beats;
+    int words;
+    real ratio;
+    real share;
+    real low;
+    real high;
+    bytes = shape.full_length();
+    beats = (bytes + 63) / 64;
+    words = 1 + (shape.hops + 1) / 2;
+    ratio = beats >= words ? 1.0 : real'(beats) / real'(words);
+    low = beats >= words ? 1.0 : ratio - SHARE_TOLERANCE;
+    high = ratio + SHARE_TOLERANCE + real'(RECORD_ROOM) / real'(words * count);
+    if (high > 1.0) high = 1.0;
+    read_counter(REG_REC_SENT, sent_start);
+    read_counter(REG_REC_DROP_FULL, full_start);
+    progress($sformatf("%0d frames of %0d bytes back to back, %0d beats and %0d record words each", count, bytes,
+                       beats, words));
+    for (int i = 0; i < count; i++) begin
+      tsu_frame_spec spec;
+      spec = generator.full_load_spec(0);
+      spec.hops = shape.hops;
+      spec.hop_ml = shape.hop_ml;
+      spec.bitmap = shape.bitmap;
+      send_spec(spec);
+    end
+    drain();
+    read_counter(REG_REC_SENT, sent_end);
+    read_counter(REG_REC_DROP_FULL, full_end);
+    share = real'(sent_end - sent_start) / real'(count);
+    progress($sformatf("%0d-byte stream: %0d of %0d records sent, %0d dropped full, share %0.3f, expected %0.3f to %0.3f",
+                       bytes, sent_end - sent_start, count, full_end - full_start, share, low, high));
+    $display("FIGURE record_share_%0d_bytes %0.3f", bytes, share);
+    if (share < low || share > high)
+      bench_error($sformatf("%0d-byte stream: record share %0.3f (%0d of %0d), expected %0.3f to %0.3f", bytes, share,
+                            sent_end - sent_start, count, low, high));
+    if (sent_end - sent_start + full_end - full_start != count)
+      bench_error($sformatf("%0d-byte stream: %0d records sent and %0d dropped full for %0d frames", bytes,
+                            sent_end - sent_start, full_end - full_start, count));
+  endtask
+
+  // Records dropped at admission with room to spare
+  task automatic run_record_admission();
+    tsu_frame_spec shape;
+    open_domain();
+    apb_expect(REG_TEL_CTRL, 32'h1);
+
+    // Pairs back to back, then with one idle cycle
+    check_record_pair(8, 0);
+    check_record_pair(7, 0);
+    check_record_pair(8, 1);
+
+    // Streams of the loss table
+    check_record_share(short_hop_spec(8), 2999);
+    check_record_share(short_hop_spec(5), 2999);
+    shape = generator.full_load_spec(0);
+    check_record_share(shape, 600);
+    check_counters();
+  endtask
+
   // Bench set-up and test choice
   initial begin
     rst_n = 1'b1;
@@ -1496,6 +1818,9 @@ module kamakura_tsu_tb;
     source_idle = 0;
     source_gap_percent = 0;
     source_pause = 0;
+    pause_frame = -1;
+    pause_beat = 0;
+    pause_left = 0;
     input_beats = 0;
     frames_accepted = 0;
     frame_count = 0;
@@ -1545,6 +1870,8 @@ module kamakura_tsu_tb;
       "resets": run_resets();
       "registers": run_registers();
       "lanes": run_lanes();
+      "source_pause": run_source_pause();
+      "record_admission": run_record_admission();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
