@@ -51,7 +51,8 @@ module tsu_window_delay_tb;
   logic [15:0]  win_dst_port;
   logic [15:0]  win_ip_id;
   logic         win_cancel;
-  logic         line_hold;
+  logic         line0_hold;
+  logic         line1_hold;
   logic [3:0]   line0_index;
   logic         line1_valid;
   logic [511:0] line1_data;
@@ -105,7 +106,8 @@ module tsu_window_delay_tb;
     .win_dst_port   (win_dst_port),
     .win_ip_id      (win_ip_id),
     .win_cancel     (win_cancel),
-    .line_hold      (line_hold),
+    .line0_hold     (line0_hold),
+    .line1_hold     (line1_hold),
     .line0_index    (line0_index),
     .line1_valid    (line1_valid),
     .line1_data     (line1_data),
@@ -119,7 +121,8 @@ module tsu_window_delay_tb;
   always #0.5 clk = ~clk;
 
   // Model of the shifting line
-  // Every stage moves its beat on, and an empty stage keeps the last beat that passed.
+  // A waiting frame's beats stay in stage 0, or in stages 0 and 1, while every stage ahead of them moves its beat
+  // on and a gap enters behind them. An empty stage keeps the last beat that passed.
   logic         model_open = 1'b0;
   logic [3:0]   model_count = 4'd0;
   logic         model_valid [STAGES];
@@ -204,9 +207,9 @@ module tsu_window_delay_tb;
   // Compare the outputs with the model
   // Outputs that were registers of their own must match in every cycle once loaded. The beat data and the
   // window's beat details must match while their valid flag is high.
-  task automatic check_cycle(logic hold);
-    logic [10:0] length;
-    if (line_hold !== hold) report($sformatf("line_hold %b, model %b", line_hold, hold));
+  task automatic check_cycle(logic hold0, logic hold1);
+    if (line0_hold !== hold0) report($sformatf("line0_hold %b, model %b", line0_hold, hold0));
+    if (line1_hold !== hold1) report($sformatf("line1_hold %b, model %b", line1_hold, hold1));
     if (line1_valid !== model_valid[1]) report($sformatf("line1_valid %b, model %b", line1_valid, model_valid[1]));
     if (win_valid !== (advance & model_valid[STAGES-1])) report("win_valid differs from the model");
     if (model_loaded[0] && line0_index !== model_index[0]) begin
@@ -250,17 +253,19 @@ module tsu_window_delay_tb;
   endtask
 
   // Move the model by one clock edge
-  task automatic step_model(logic hold);
-    logic       shift;
+  task automatic step_model(logic hold0, logic hold1);
+    logic       move0;
+    logic       move1;
     logic [3:0] beat_index;
     logic       frame_load;
     logic [10:0] enter_length;
     logic       none_held;
     result_t    next_frame;
 
-    shift = advance & ~hold;
+    move0 = advance & ~hold0;
+    move1 = advance & ~hold1;
     beat_index = model_open ? model_count : 4'd0;
-    frame_load = shift & model_valid[STAGES-2] & model_first[STAGES-2];
+    frame_load = advance & model_valid[STAGES-2] & model_first[STAGES-2];
     enter_length = {model_index[STAGES-2], 6'd0} + {4'd0, model_bytes[STAGES-2]};
 
     // Frame results
@@ -278,7 +283,7 @@ module tsu_window_delay_tb;
       end
       results_due--;
     end
-    if (shift && model_valid[STAGES-2]) begin
+    if (advance && model_valid[STAGES-2]) begin
       model_cancel = model_last[STAGES-2] & ~model_first[STAGES-2] & (model_frame.frame_class == 2'd2)
                      & (enter_length < model_frame.strip_end);
       cancels += model_cancel;
@@ -288,42 +293,35 @@ module tsu_window_delay_tb;
       model_framed = 1'b1;
     end
 
-    // Stages
+    // Stages, the final one first
     if (advance) begin
-      model_valid[STAGES-1] = shift & model_valid[STAGES-2];
-    end
-    if (shift) begin
-      if (model_valid[1] && model_first[1]) begin
+      if (move1 && model_valid[1] && model_first[1]) begin
         results_due++;
       end
-      if (model_valid[0]) begin
+      if (move0 && model_valid[0]) begin
         model_length = {model_index[0], 6'd0} + {4'd0, model_bytes[0]};
       end
-      for (int s = STAGES - 1; s > 0; s--) begin
-        if (model_valid[s-1]) begin
-          model_data[s] = model_data[s-1];
-          model_first[s] = model_first[s-1];
-          model_last[s] = model_last[s-1];
-          model_bytes[s] = model_bytes[s-1];
-          model_index[s] = model_index[s-1];
-          model_loaded[s] = 1'b1;
-        end
-        if (s < STAGES - 1) begin
-          model_valid[s] = model_valid[s-1];
-        end
+      for (int s = STAGES - 1; s > 2; s--) begin
+        pass_beat(s, 1'b1);
       end
-      if (bb_valid) begin
-        model_data[0] = bb_data;
-        model_first[0] = ~model_open;
-        model_last[0] = bb_last;
-        model_bytes[0] = bb_last ? bb_bytes : 7'd64;
-        model_index[0] = beat_index;
-        model_loaded[0] = 1'b1;
-        line_beats++;
+      pass_beat(2, move1);
+      if (move1) begin
+        pass_beat(1, move0);
       end
-      model_valid[0] = bb_valid;
+      if (move0) begin
+        if (bb_valid) begin
+          model_data[0] = bb_data;
+          model_first[0] = ~model_open;
+          model_last[0] = bb_last;
+          model_bytes[0] = bb_last ? bb_bytes : 7'd64;
+          model_index[0] = beat_index;
+          model_loaded[0] = 1'b1;
+          line_beats++;
+        end
+        model_valid[0] = bb_valid;
+      end
     end
-    if (hold) begin
+    if (hold0) begin
       holds++;
     end
 
@@ -336,6 +334,19 @@ module tsu_window_delay_tb;
         model_count = beat_index + 4'd1;
       end
     end
+  endtask
+
+  // Move the beat below into a stage, or a gap when it does not move
+  task automatic pass_beat(int s, logic from_below);
+    if (from_below && model_valid[s-1]) begin
+      model_data[s] = model_data[s-1];
+      model_first[s] = model_first[s-1];
+      model_last[s] = model_last[s-1];
+      model_bytes[s] = model_bytes[s-1];
+      model_index[s] = model_index[s-1];
+      model_loaded[s] = 1'b1;
+    end
+    model_valid[s] = from_below & model_valid[s-1];
   endtask
 
   task automatic reset_model();
@@ -352,20 +363,27 @@ module tsu_window_delay_tb;
 
   // Run cycles of traffic
   task automatic run(int count);
-    logic hold;
     repeat (count) begin
       @(negedge clk);
       cycles++;
       advance = ($urandom_range(1, 100) <= advance_percent);
       drive_source();
       drive_result();
-      #0.1;
-      hold = model_open & (model_count < 4'd3) & ~bb_valid;
-      check_cycle(hold);
-      step_model(hold);
+      clock_model();
       moved = advance;
       @(posedge clk);
     end
+  endtask
+
+  // Check and step the model on the inputs now driven
+  task automatic clock_model();
+    logic hold0;
+    logic hold1;
+    #0.1;
+    hold0 = model_open & (model_count < 4'd3) & ~bb_valid;
+    hold1 = hold0 & (model_count == 4'd2);
+    check_cycle(hold0, hold1);
+    step_model(hold0, hold1);
   endtask
 
   initial begin
