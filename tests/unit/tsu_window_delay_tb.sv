@@ -155,6 +155,17 @@ module tsu_window_delay_tb;
   int           idle_line = 0;
   int           idle_window = 0;
 
+  // Pause cases
+  logic [511:0] earlier_line [$];
+  logic [511:0] earlier_window [$];
+  logic [511:0] waiting_data [$];
+  logic         pausing = 1'b0;
+  int           pause_cases = 0;
+  int           pause_cycles = 0;
+  int           pause_held = 0;
+  int           pause_line = 0;
+  int           pause_window = 0;
+
   task automatic report(string what);
     errors++;
     if (errors <= 20) begin
@@ -168,21 +179,29 @@ module tsu_window_delay_tb;
       return;
     end
     if ($urandom_range(1, 100) > beat_percent) begin
-      bb_valid = 1'b0;
-      bb_data = {16{$urandom}};
-      bb_last = $urandom_range(0, 1);
-      bb_bytes = 7'($urandom_range(0, 127));
+      present_gap();
       gaps++;
       return;
     end
     if (frame_left == 0) begin
       frame_left = $urandom_range(1, longest);
     end
+    present_beat(frame_left == 1);
+    frame_left--;
+  endtask
+
+  task automatic present_gap();
+    bb_valid = 1'b0;
+    bb_data = {16{$urandom}};
+    bb_last = $urandom_range(0, 1);
+    bb_bytes = 7'($urandom_range(0, 127));
+  endtask
+
+  task automatic present_beat(logic last);
     bb_valid = 1'b1;
     bb_data = {16{$urandom}};
-    bb_last = (frame_left == 1);
+    bb_last = last;
     bb_bytes = bb_last ? 7'($urandom_range(1, 64)) : 7'($urandom_range(0, 127));
-    frame_left--;
   endtask
 
   // Present a result for every frame whose first beat has reached stage 2
@@ -383,7 +402,124 @@ module tsu_window_delay_tb;
     hold0 = model_open & (model_count < 4'd3) & ~bb_valid;
     hold1 = hold0 & (model_count == 4'd2);
     check_cycle(hold0, hold1);
+    watch_pause();
     step_model(hold0, hold1);
+  endtask
+
+  // Close the open frame and empty the line
+  task automatic drain();
+    logic busy;
+    advance = 1'b1;
+    do begin
+      busy = model_open;
+      for (int s = 0; s < STAGES; s++) begin
+        busy |= model_valid[s];
+      end
+      if (busy) begin
+        @(negedge clk);
+        cycles++;
+        if (model_open) begin
+          present_beat(1'b1);
+        end else begin
+          present_gap();
+        end
+        drive_result();
+        clock_model();
+        @(posedge clk);
+      end
+    end while (busy);
+    frame_left = 0;
+    moved = 1'b1;
+  endtask
+
+  // Follow the earlier frame past stage 1 and the window
+  // A beat leaves stage 1 on an advance unless stage 1 is held, and leaves the window while win_valid is high.
+  task automatic watch_pause();
+    if (advance && line1_valid && !line1_hold && earlier_line.size() > 0 && line1_data === earlier_line[0]) begin
+      void'(earlier_line.pop_front());
+      pause_line += pausing;
+    end
+    if (win_valid && earlier_window.size() > 0 && win_data === earlier_window[0]) begin
+      void'(earlier_window.pop_front());
+      pause_window += pausing;
+    end
+    if (!pausing) begin
+      return;
+    end
+
+    // Check that the waiting beats stay put
+    pause_cycles++;
+    if (line0_hold === 1'b1 && line1_hold === (waiting_data.size() == 2)) begin
+      pause_held++;
+    end else begin
+      report($sformatf("paused after %0d beats with line0_hold %b and line1_hold %b", waiting_data.size(), line0_hold,
+                       line1_hold));
+    end
+    if (line0_index !== 4'(waiting_data.size() - 1)) begin
+      report($sformatf("paused after %0d beats with line0_index %0d", waiting_data.size(), line0_index));
+    end
+    if (waiting_data.size() == 2 && (line1_valid !== 1'b1 || line1_first !== 1'b1 || line1_index !== 4'd0
+        || line1_data !== waiting_data[0])) begin
+      report("the waiting frame's beat 0 left stage 1 during the pause");
+    end
+    foreach (waiting_data[w]) begin
+      if (win_valid && win_data === waiting_data[w]) report($sformatf("waiting beat %0d reached the window", w));
+    end
+  endtask
+
+  // Pause a frame's source after its first beats
+  // The frame before it must leave stage 1 and reach the window during the pause, while the waiting beats stay.
+  task automatic pause_case(int earlier_beats, int waiting_beats, int frame_beats, int pause);
+    drain();
+    earlier_line.delete();
+    earlier_window.delete();
+    waiting_data.delete();
+
+    // Send the earlier frame and the waiting beats back to back
+    for (int b = 0; b < earlier_beats + waiting_beats; b++) begin
+      @(negedge clk);
+      cycles++;
+      present_beat(b == earlier_beats - 1);
+      if (b < earlier_beats) begin
+        earlier_line.push_back(bb_data);
+        earlier_window.push_back(bb_data);
+      end else begin
+        waiting_data.push_back(bb_data);
+      end
+      drive_result();
+      clock_model();
+      @(posedge clk);
+    end
+
+    // Present no beat with advance high
+    pausing = 1'b1;
+    repeat (pause) begin
+      @(negedge clk);
+      cycles++;
+      present_gap();
+      drive_result();
+      clock_model();
+      @(posedge clk);
+    end
+    pausing = 1'b0;
+    pause_cases++;
+    if (earlier_line.size() > 0) begin
+      report($sformatf("%0d earlier beats still short of stage 1 after the pause", earlier_line.size()));
+    end
+    if (earlier_window.size() > 0) begin
+      report($sformatf("%0d earlier beats still short of the window after the pause", earlier_window.size()));
+    end
+
+    // Finish the waiting frame
+    for (int b = waiting_beats; b < frame_beats; b++) begin
+      @(negedge clk);
+      cycles++;
+      present_beat(b == frame_beats - 1);
+      drive_result();
+      clock_model();
+      @(posedge clk);
+    end
+    drain();
   endtask
 
   initial begin
@@ -428,11 +564,17 @@ module tsu_window_delay_tb;
     reset_model();
     run(3000);
 
+    $display("window delay: source pauses after beat 0 and after beat 1");
+    pause_case(5, 1, 4, 12);
+    pause_case(5, 2, 5, 12);
+
     $display("window delay: %0d cycles, %0d beats in, %0d window beats, %0d holds, %0d gaps, %0d cancels, %0d errors",
              cycles, line_beats, window_beats, holds, gaps, cancels, errors);
     $display("window delay: empty stages unlike the shifting line in %0d cycles at stage 1 and %0d at the window",
              idle_line, idle_window);
-    if (errors == 0 && window_beats > 0 && holds > 0 && cancels > 0) begin
+    $display("window delay: %0d pauses, %0d of %0d paused cycles held, %0d earlier beats through stage 1, %0d to the window",
+             pause_cases, pause_held, pause_cycles, pause_line, pause_window);
+    if (errors == 0 && window_beats > 0 && holds > 0 && cancels > 0 && pause_window > 0) begin
       $display("PASS tsu_window_delay");
     end else begin
       $display("FAIL tsu_window_delay");
