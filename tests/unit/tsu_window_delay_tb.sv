@@ -51,7 +51,8 @@ module tsu_window_delay_tb;
   logic [15:0]  win_dst_port;
   logic [15:0]  win_ip_id;
   logic         win_cancel;
-  logic         line_hold;
+  logic         line0_hold;
+  logic         line1_hold;
   logic [3:0]   line0_index;
   logic         line1_valid;
   logic [511:0] line1_data;
@@ -105,7 +106,8 @@ module tsu_window_delay_tb;
     .win_dst_port   (win_dst_port),
     .win_ip_id      (win_ip_id),
     .win_cancel     (win_cancel),
-    .line_hold      (line_hold),
+    .line0_hold     (line0_hold),
+    .line1_hold     (line1_hold),
     .line0_index    (line0_index),
     .line1_valid    (line1_valid),
     .line1_data     (line1_data),
@@ -119,7 +121,8 @@ module tsu_window_delay_tb;
   always #0.5 clk = ~clk;
 
   // Model of the shifting line
-  // Every stage moves its beat on, and an empty stage keeps the last beat that passed.
+  // A waiting frame's beats stay in stage 0, or in stages 0 and 1, while every stage ahead of them moves its beat
+  // on and a gap enters behind them. An empty stage keeps the last beat that passed.
   logic         model_open = 1'b0;
   logic [3:0]   model_count = 4'd0;
   logic         model_valid [STAGES];
@@ -152,6 +155,17 @@ module tsu_window_delay_tb;
   int           idle_line = 0;
   int           idle_window = 0;
 
+  // Pause cases
+  logic [511:0] earlier_line [$];
+  logic [511:0] earlier_window [$];
+  logic [511:0] waiting_data [$];
+  logic         pausing = 1'b0;
+  int           pause_cases = 0;
+  int           pause_cycles = 0;
+  int           pause_held = 0;
+  int           pause_line = 0;
+  int           pause_window = 0;
+
   task automatic report(string what);
     errors++;
     if (errors <= 20) begin
@@ -165,21 +179,29 @@ module tsu_window_delay_tb;
       return;
     end
     if ($urandom_range(1, 100) > beat_percent) begin
-      bb_valid = 1'b0;
-      bb_data = {16{$urandom}};
-      bb_last = $urandom_range(0, 1);
-      bb_bytes = 7'($urandom_range(0, 127));
+      present_gap();
       gaps++;
       return;
     end
     if (frame_left == 0) begin
       frame_left = $urandom_range(1, longest);
     end
+    present_beat(frame_left == 1);
+    frame_left--;
+  endtask
+
+  task automatic present_gap();
+    bb_valid = 1'b0;
+    bb_data = {16{$urandom}};
+    bb_last = $urandom_range(0, 1);
+    bb_bytes = 7'($urandom_range(0, 127));
+  endtask
+
+  task automatic present_beat(logic last);
     bb_valid = 1'b1;
     bb_data = {16{$urandom}};
-    bb_last = (frame_left == 1);
+    bb_last = last;
     bb_bytes = bb_last ? 7'($urandom_range(1, 64)) : 7'($urandom_range(0, 127));
-    frame_left--;
   endtask
 
   // Present a result for every frame whose first beat has reached stage 2
@@ -204,9 +226,9 @@ module tsu_window_delay_tb;
   // Compare the outputs with the model
   // Outputs that were registers of their own must match in every cycle once loaded. The beat data and the
   // window's beat details must match while their valid flag is high.
-  task automatic check_cycle(logic hold);
-    logic [10:0] length;
-    if (line_hold !== hold) report($sformatf("line_hold %b, model %b", line_hold, hold));
+  task automatic check_cycle(logic hold0, logic hold1);
+    if (line0_hold !== hold0) report($sformatf("line0_hold %b, model %b", line0_hold, hold0));
+    if (line1_hold !== hold1) report($sformatf("line1_hold %b, model %b", line1_hold, hold1));
     if (line1_valid !== model_valid[1]) report($sformatf("line1_valid %b, model %b", line1_valid, model_valid[1]));
     if (win_valid !== (advance & model_valid[STAGES-1])) report("win_valid differs from the model");
     if (model_loaded[0] && line0_index !== model_index[0]) begin
@@ -250,17 +272,19 @@ module tsu_window_delay_tb;
   endtask
 
   // Move the model by one clock edge
-  task automatic step_model(logic hold);
-    logic       shift;
+  task automatic step_model(logic hold0, logic hold1);
+    logic       move0;
+    logic       move1;
     logic [3:0] beat_index;
     logic       frame_load;
     logic [10:0] enter_length;
     logic       none_held;
     result_t    next_frame;
 
-    shift = advance & ~hold;
+    move0 = advance & ~hold0;
+    move1 = advance & ~hold1;
     beat_index = model_open ? model_count : 4'd0;
-    frame_load = shift & model_valid[STAGES-2] & model_first[STAGES-2];
+    frame_load = advance & model_valid[STAGES-2] & model_first[STAGES-2];
     enter_length = {model_index[STAGES-2], 6'd0} + {4'd0, model_bytes[STAGES-2]};
 
     // Frame results
@@ -278,7 +302,7 @@ module tsu_window_delay_tb;
       end
       results_due--;
     end
-    if (shift && model_valid[STAGES-2]) begin
+    if (advance && model_valid[STAGES-2]) begin
       model_cancel = model_last[STAGES-2] & ~model_first[STAGES-2] & (model_frame.frame_class == 2'd2)
                      & (enter_length < model_frame.strip_end);
       cancels += model_cancel;
@@ -288,42 +312,35 @@ module tsu_window_delay_tb;
       model_framed = 1'b1;
     end
 
-    // Stages
+    // Stages, the final one first
     if (advance) begin
-      model_valid[STAGES-1] = shift & model_valid[STAGES-2];
-    end
-    if (shift) begin
-      if (model_valid[1] && model_first[1]) begin
+      if (move1 && model_valid[1] && model_first[1]) begin
         results_due++;
       end
-      if (model_valid[0]) begin
+      if (move0 && model_valid[0]) begin
         model_length = {model_index[0], 6'd0} + {4'd0, model_bytes[0]};
       end
-      for (int s = STAGES - 1; s > 0; s--) begin
-        if (model_valid[s-1]) begin
-          model_data[s] = model_data[s-1];
-          model_first[s] = model_first[s-1];
-          model_last[s] = model_last[s-1];
-          model_bytes[s] = model_bytes[s-1];
-          model_index[s] = model_index[s-1];
-          model_loaded[s] = 1'b1;
-        end
-        if (s < STAGES - 1) begin
-          model_valid[s] = model_valid[s-1];
-        end
+      for (int s = STAGES - 1; s > 2; s--) begin
+        pass_beat(s, 1'b1);
       end
-      if (bb_valid) begin
-        model_data[0] = bb_data;
-        model_first[0] = ~model_open;
-        model_last[0] = bb_last;
-        model_bytes[0] = bb_last ? bb_bytes : 7'd64;
-        model_index[0] = beat_index;
-        model_loaded[0] = 1'b1;
-        line_beats++;
+      pass_beat(2, move1);
+      if (move1) begin
+        pass_beat(1, move0);
       end
-      model_valid[0] = bb_valid;
+      if (move0) begin
+        if (bb_valid) begin
+          model_data[0] = bb_data;
+          model_first[0] = ~model_open;
+          model_last[0] = bb_last;
+          model_bytes[0] = bb_last ? bb_bytes : 7'd64;
+          model_index[0] = beat_index;
+          model_loaded[0] = 1'b1;
+          line_beats++;
+        end
+        model_valid[0] = bb_valid;
+      end
     end
-    if (hold) begin
+    if (hold0) begin
       holds++;
     end
 
@@ -336,6 +353,19 @@ module tsu_window_delay_tb;
         model_count = beat_index + 4'd1;
       end
     end
+  endtask
+
+  // Move the beat below into a stage, or a gap when it does not move
+  task automatic pass_beat(int s, logic from_below);
+    if (from_below && model_valid[s-1]) begin
+      model_data[s] = model_data[s-1];
+      model_first[s] = model_first[s-1];
+      model_last[s] = model_last[s-1];
+      model_bytes[s] = model_bytes[s-1];
+      model_index[s] = model_index[s-1];
+      model_loaded[s] = 1'b1;
+    end
+    model_valid[s] = from_below & model_valid[s-1];
   endtask
 
   task automatic reset_model();
@@ -352,20 +382,144 @@ module tsu_window_delay_tb;
 
   // Run cycles of traffic
   task automatic run(int count);
-    logic hold;
     repeat (count) begin
       @(negedge clk);
       cycles++;
       advance = ($urandom_range(1, 100) <= advance_percent);
       drive_source();
       drive_result();
-      #0.1;
-      hold = model_open & (model_count < 4'd3) & ~bb_valid;
-      check_cycle(hold);
-      step_model(hold);
+      clock_model();
       moved = advance;
       @(posedge clk);
     end
+  endtask
+
+  // Check and step the model on the inputs now driven
+  task automatic clock_model();
+    logic hold0;
+    logic hold1;
+    #0.1;
+    hold0 = model_open & (model_count < 4'd3) & ~bb_valid;
+    hold1 = hold0 & (model_count == 4'd2);
+    check_cycle(hold0, hold1);
+    watch_pause();
+    step_model(hold0, hold1);
+  endtask
+
+  // Close the open frame and empty the line
+  task automatic drain();
+    logic busy;
+    advance = 1'b1;
+    do begin
+      busy = model_open;
+      for (int s = 0; s < STAGES; s++) begin
+        busy |= model_valid[s];
+      end
+      if (busy) begin
+        @(negedge clk);
+        cycles++;
+        if (model_open) begin
+          present_beat(1'b1);
+        end else begin
+          present_gap();
+        end
+        drive_result();
+        clock_model();
+        @(posedge clk);
+      end
+    end while (busy);
+    frame_left = 0;
+    moved = 1'b1;
+  endtask
+
+  // Follow the earlier frame past stage 1 and the window
+  // A beat leaves stage 1 on an advance unless stage 1 is held, and leaves the window while win_valid is high.
+  task automatic watch_pause();
+    if (advance && line1_valid && !line1_hold && earlier_line.size() > 0 && line1_data === earlier_line[0]) begin
+      void'(earlier_line.pop_front());
+      pause_line += pausing;
+    end
+    if (win_valid && earlier_window.size() > 0 && win_data === earlier_window[0]) begin
+      void'(earlier_window.pop_front());
+      pause_window += pausing;
+    end
+    if (!pausing) begin
+      return;
+    end
+
+    // Check that the waiting beats stay put
+    pause_cycles++;
+    if (line0_hold === 1'b1 && line1_hold === (waiting_data.size() == 2)) begin
+      pause_held++;
+    end else begin
+      report($sformatf("paused after %0d beats with line0_hold %b and line1_hold %b", waiting_data.size(), line0_hold,
+                       line1_hold));
+    end
+    if (line0_index !== 4'(waiting_data.size() - 1)) begin
+      report($sformatf("paused after %0d beats with line0_index %0d", waiting_data.size(), line0_index));
+    end
+    if (waiting_data.size() == 2 && (line1_valid !== 1'b1 || line1_first !== 1'b1 || line1_index !== 4'd0
+        || line1_data !== waiting_data[0])) begin
+      report("the waiting frame's beat 0 left stage 1 during the pause");
+    end
+    foreach (waiting_data[w]) begin
+      if (win_valid && win_data === waiting_data[w]) report($sformatf("waiting beat %0d reached the window", w));
+    end
+  endtask
+
+  // Pause a frame's source after its first beats
+  // The frame before it must leave stage 1 and reach the window during the pause, while the waiting beats stay.
+  task automatic pause_case(int earlier_beats, int waiting_beats, int frame_beats, int pause);
+    drain();
+    earlier_line.delete();
+    earlier_window.delete();
+    waiting_data.delete();
+
+    // Send the earlier frame and the waiting beats back to back
+    for (int b = 0; b < earlier_beats + waiting_beats; b++) begin
+      @(negedge clk);
+      cycles++;
+      present_beat(b == earlier_beats - 1);
+      if (b < earlier_beats) begin
+        earlier_line.push_back(bb_data);
+        earlier_window.push_back(bb_data);
+      end else begin
+        waiting_data.push_back(bb_data);
+      end
+      drive_result();
+      clock_model();
+      @(posedge clk);
+    end
+
+    // Present no beat with advance high
+    pausing = 1'b1;
+    repeat (pause) begin
+      @(negedge clk);
+      cycles++;
+      present_gap();
+      drive_result();
+      clock_model();
+      @(posedge clk);
+    end
+    pausing = 1'b0;
+    pause_cases++;
+    if (earlier_line.size() > 0) begin
+      report($sformatf("%0d earlier beats still short of stage 1 after the pause", earlier_line.size()));
+    end
+    if (earlier_window.size() > 0) begin
+      report($sformatf("%0d earlier beats still short of the window after the pause", earlier_window.size()));
+    end
+
+    // Finish the waiting frame
+    for (int b = waiting_beats; b < frame_beats; b++) begin
+      @(negedge clk);
+      cycles++;
+      present_beat(b == frame_beats - 1);
+      drive_result();
+      clock_model();
+      @(posedge clk);
+    end
+    drain();
   endtask
 
   initial begin
@@ -410,11 +564,17 @@ module tsu_window_delay_tb;
     reset_model();
     run(3000);
 
+    $display("window delay: source pauses after beat 0 and after beat 1");
+    pause_case(5, 1, 4, 12);
+    pause_case(5, 2, 5, 12);
+
     $display("window delay: %0d cycles, %0d beats in, %0d window beats, %0d holds, %0d gaps, %0d cancels, %0d errors",
              cycles, line_beats, window_beats, holds, gaps, cancels, errors);
     $display("window delay: empty stages unlike the shifting line in %0d cycles at stage 1 and %0d at the window",
              idle_line, idle_window);
-    if (errors == 0 && window_beats > 0 && holds > 0 && cancels > 0) begin
+    $display("window delay: %0d pauses, %0d of %0d paused cycles held, %0d earlier beats through stage 1, %0d to the window",
+             pause_cases, pause_held, pause_cycles, pause_line, pause_window);
+    if (errors == 0 && window_beats > 0 && holds > 0 && cancels > 0 && pause_window > 0) begin
       $display("PASS tsu_window_delay");
     end else begin
       $display("FAIL tsu_window_delay");
