@@ -181,8 +181,11 @@ ECO_RESULTS    := $(BUILD)/orfs/results/asap7/kamakura_tsu/eco
 ECO_SLOW_SPEF  ?= $(SIGNOFF_TIMING)/parasitics/SS.spef
 ECO_FAST_SPEF  ?= $(SIGNOFF_TIMING)/parasitics/FF.spef
 
+# Ports that may keep repeaters behind their buffer, as the port buffer check lists them
+ECO_REPEATED_PORTS := $(shell python3 -c 'import tomllib; print(" ".join(port for entry in tomllib.load(open("scripts/check_port_buffers.toml", "rb"))["exempt"] if entry["stands"] == "repeated" for port in entry["ports"]))')
+
 $(STAMPS)/eco.inputs: $(FINAL_DEF) FORCE
-	$(call stamp_inputs,$(RESULTS)/6_final.odb $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) flow/eco.tcl flow/late_stages.mk)
+	$(call stamp_inputs,$(RESULTS)/6_final.odb $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) flow/eco.tcl flow/late_stages.mk scripts/check_port_buffers.toml)
 
 $(ECO_DIR)/done: $(STAMPS)/eco.inputs
 	rm -rf $(ECO_DIR) $(ECO_RESULTS) && mkdir -p $(ECO_DIR) $(ECO_RESULTS) \
@@ -190,7 +193,8 @@ $(ECO_DIR)/done: $(STAMPS)/eco.inputs
 	ECO_START_ODB=$(RESULTS)/6_final.odb ECO_END_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_END_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 	ECO_SDC=$(FLOW_SDC) ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) ECO_DIR=$(ECO_DIR) \
 	ECO_SLOW_LIBS="$(SYNTH_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" ECO_SETUP_MARGIN=30 ECO_HOLD_TARGET=6 ECO_HOLD_FLOOR=5 ECO_PORT_HOLD_FLOOR=10 \
-	ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R FILL_CELLS="$(ECO_FILL_CELLS)" DONT_USE_CELLS="$(ECO_DONT_USE)" \
+	ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R ECO_REPEATED_PORTS="$(ECO_REPEATED_PORTS)" \
+	FILL_CELLS="$(ECO_FILL_CELLS)" DONT_USE_CELLS="$(ECO_DONT_USE)" \
 	KTSU_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.def $(FINAL_DEF)
