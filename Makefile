@@ -65,6 +65,7 @@ SYNTH_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 # flow/domain.tcl holds the fence and supply procedures that every stage sources.
 UPKEEP_SCRIPTS    := flow/domain.tcl flow/fence_upkeep.tcl flow/supply_upkeep.tcl
 PLACE_SCRIPTS     := flow/post_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/clamp_nets.tcl \
+                     flow/post_resize.tcl flow/port_fold.tcl \
                      $(UPKEEP_SCRIPTS) flow/place_checks.tcl flow/write_placed.tcl
 CTS_SCRIPTS       := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/clamp_nets.tcl $(UPKEEP_SCRIPTS)
 ROUTE_SCRIPTS     := flow/grt_layers.tcl flow/grt_repair.tcl flow/clamp_nets.tcl $(UPKEEP_SCRIPTS)
@@ -118,7 +119,8 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # Global placement, scan stitch, repair and detailed placement
 $(STAMPS)/place.inputs: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp_inputs,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(PLACE_SCRIPTS) flow/config.mk tools/tools.mk)
+	$(call stamp_inputs,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(PLACE_SCRIPTS) scripts/check_port_buffers.toml \
+	  flow/config.mk tools/tools.mk)
 
 PLACE_RESULTS := $(PLACED_DEF) $(PLACED_NETLIST) $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_place.odb
 
@@ -182,10 +184,10 @@ ECO_SLOW_SPEF  ?= $(SIGNOFF_TIMING)/parasitics/SS.spef
 ECO_FAST_SPEF  ?= $(SIGNOFF_TIMING)/parasitics/FF.spef
 
 # Ports that may keep repeaters behind their buffer, as the port buffer check lists them
-ECO_REPEATED_PORTS := $(shell python3 -c 'import tomllib; print(" ".join(port for entry in tomllib.load(open("scripts/check_port_buffers.toml", "rb"))["exempt"] if entry["stands"] == "repeated" for port in entry["ports"]))')
+KTSU_REPEATED_PORTS := $(shell python3 -c 'import tomllib; print(" ".join(port for entry in tomllib.load(open("scripts/check_port_buffers.toml", "rb"))["exempt"] if entry["stands"] == "repeated" for port in entry["ports"]))')
 
 $(STAMPS)/eco.inputs: $(FINAL_DEF) FORCE
-	$(call stamp_inputs,$(RESULTS)/6_final.odb $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) flow/eco.tcl flow/late_stages.mk scripts/check_port_buffers.toml)
+	$(call stamp_inputs,$(RESULTS)/6_final.odb $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) flow/eco.tcl flow/port_fold.tcl flow/late_stages.mk scripts/check_port_buffers.toml)
 
 $(ECO_DIR)/done: $(STAMPS)/eco.inputs
 	rm -rf $(ECO_DIR) $(ECO_RESULTS) && mkdir -p $(ECO_DIR) $(ECO_RESULTS) \
@@ -193,7 +195,7 @@ $(ECO_DIR)/done: $(STAMPS)/eco.inputs
 	ECO_START_ODB=$(RESULTS)/6_final.odb ECO_END_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_END_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 	ECO_SDC=$(FLOW_SDC) ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) ECO_DIR=$(ECO_DIR) \
 	ECO_SLOW_LIBS="$(SYNTH_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" ECO_SETUP_MARGIN=30 ECO_HOLD_TARGET=6 ECO_HOLD_FLOOR=5 ECO_PORT_HOLD_FLOOR=10 \
-	ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R ECO_REPEATED_PORTS="$(ECO_REPEATED_PORTS)" \
+	ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R KTSU_REPEATED_PORTS="$(KTSU_REPEATED_PORTS)" \
 	FILL_CELLS="$(ECO_FILL_CELLS)" DONT_USE_CELLS="$(ECO_DONT_USE)" \
 	KTSU_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -68,6 +68,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(KTSU_ROOT)/flow/post_global_place.tcl
 export PRE_GLOBAL_PLACE_TCL  = $(KTSU_ROOT)/flow/clamp_nets.tcl
 export PRE_RESIZE_TCL        = $(KTSU_ROOT)/flow/clamp_nets.tcl
+export POST_RESIZE_TCL       = $(KTSU_ROOT)/flow/post_resize.tcl
+# Ports that may keep repeaters behind their buffer, as the port buffer check lists them
+export KTSU_REPEATED_PORTS  := $(shell python3 -c 'import tomllib; print(" ".join(port for entry in tomllib.load(open("$(KTSU_ROOT)/scripts/check_port_buffers.toml", "rb"))["exempt"] if entry["stands"] == "repeated" for port in entry["ports"]))')
 export PRE_DETAIL_PLACE_TCL  = $(KTSU_ROOT)/flow/fence_upkeep.tcl
 export POST_DETAIL_PLACE_TCL = $(KTSU_ROOT)/flow/place_checks.tcl
 

@@ -77,56 +77,8 @@ proc port_buffer {bterm} {
 }
 
 # Fold a lone repair buffer behind a port's buffer into it
-# Placement repair after the scan stitch can put a buffer on the wire between a
-# port's buffer and its only load, and the port then stands behind two. The
-# port's buffer takes the wire over, at the larger of the two drives, and
-# sign-off's electrical check judges the wire. Ports whose flops stand far from
-# their pins keep their repeaters (ECO_REPEATED_PORTS). An empty or unmatched
-# name would make remove_buffers strip every buffer in the design, so the names
-# are plain and the count is checked.
-proc buffer_drive {inst} {
-  if {![regexp {^BUFx([0-9]+)} [[$inst getMaster] getName] -> drive]} {
-    return 0
-  }
-  return $drive
-}
-
-set folded {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $::env(ECO_REPEATED_PORTS)} {
-    continue
-  }
-  set buffer [port_buffer $bterm]
-  if {$buffer eq ""} {
-    continue
-  }
-  set inner [[$buffer findITerm [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]] getNet]
-  if {$inner eq "NULL" || [llength [$inner getBTerms]] || [llength [$inner getITerms]] != 2} {
-    continue
-  }
-  foreach iterm [$inner getITerms] {
-    set other [$iterm getInst]
-    if {$other ne $buffer && [string match BUFx* [[$other getMaster] getName]] && ![$other isDoNotTouch]} {
-      if {![regexp {^[A-Za-z0-9_]+$} [$other getName]]} {
-        error "eco: second buffer [$other getName] has a name that remove_buffers may not match"
-      }
-      if {[buffer_drive $other] > [buffer_drive $buffer]} {
-        $buffer swapMaster [$other getMaster]
-      }
-      puts "eco: [$bterm getName] takes over the wire of [$other getName]"
-      lappend folded [$other getName]
-    }
-  }
-}
-if {[llength $folded]} {
-  set before_count [llength [$block getInsts]]
-  remove_buffers {*}$folded
-  if {$before_count - [llength [$block getInsts]] != [llength $folded]} {
-    error "eco: remove_buffers took [expr {$before_count - [llength [$block getInsts]]}] cells, not [llength $folded]"
-  }
-}
-puts "eco: [llength $folded] repair buffers behind port buffers folded into them"
+source $::env(KTSU_ROOT)/flow/port_fold.tcl
+fold_port_buffers eco $::env(KTSU_REPEATED_PORTS)
 
 set port_buffers 0
 set kept 0

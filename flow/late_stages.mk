@@ -4,17 +4,17 @@
 # LVT buffers keep the insertion delay short, because every clock gate sits
 # that much ahead of its registers and its enable loses the difference. The
 # skew bound keeps the registers on port paths near the mean arrival, and only
-# the trunk gets the wide rule. Leaves aim at a slew of 45 ps at the slow
-# corner, where the tree builder's default of 37.5 ps took 1,906 buffers on
-# the first layout with spares, and 45 ps took 1,566 and 8 ps less latency.
-# Leaves of up to 64 sinks within 80 um keep the tree within its power budget:
-# on layout R27's placement the builder's default clusters took 1,767 buffers
-# and these 1,529, for 4 ps more latency at the tail.
+# the trunk gets the wide rule. Leaves of up to 64 sinks within 80 um aim at a
+# slew of 50 ps at the slow corner, under sign-off's 60 ps. On the first
+# layout with spares the builder's default slew of 37.5 ps took 1,906
+# buffers and 45 ps took 1,566. On the placement of the mended RTL its default
+# clusters at 45 ps took 1,767, and these settings 1,395 with a tail 3 ps
+# earlier, which keeps the tree within its power budget.
 export PRE_CTS_TCL            = $(KTSU_ROOT)/flow/pre_cts.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size 64 -sink_clustering_max_diameter 80 \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-                                -max_skew 50 -max_slew 45 -apply_ndr root_only
+                                -max_skew 50 -max_slew 50 -apply_ndr root_only
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(KTSU_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
