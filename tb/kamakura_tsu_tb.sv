@@ -1766,6 +1766,86 @@ module kamakura_tsu_tb;
                             sent_end - sent_start, full_end - full_start, count));
   endtask
 
+  // Record buffer fill with the record port held
+  // With rec_tready low the reader and the port still take the first three words out of the record buffer, so
+  // WORDS stays three below the words written. The fill starts with one-word records, so the oldest word left in
+  // the buffer is a header, and the two that the port holds already count in REC_SENT.
+  localparam int PORT_HELD_WORDS = 3;
+  localparam int FILL_SINGLES = 4;
+  localparam int FILL_FIVES = 50;
+
+  // Wait for the last record to reach the buffer
+  // A record closes a few cycles after its frame's last beat and its staging queue holds at most 9 words, so
+  // 40 cycles cover it. IDLE cannot be used, because the held word keeps the domain busy.
+  task automatic settle_held_records();
+    wait_source_empty();
+    while (packets.pending() > 0) wait_cycles(1);
+    wait_cycles(40);
+  endtask
+
+  task automatic expect_held(string step, int words, longint sent_start, longint sent_wanted, longint full_start);
+    bit [31:0] status;
+    longint sent;
+    longint full;
+    apb_read(REG_TEL_STATUS, status);
+    read_counter(REG_REC_SENT, sent);
+    read_counter(REG_REC_DROP_FULL, full);
+    progress($sformatf("%s: WORDS %0d, REC_SENT +%0d, REC_DROP_FULL +%0d", step, status[8:0], sent - sent_start,
+                       full - full_start));
+    if (status[8:0] != words || sent - sent_start != sent_wanted || full != full_start)
+      bench_error($sformatf("%s: WORDS %0d, REC_SENT +%0d, REC_DROP_FULL +%0d, expected %0d, +%0d and +0", step,
+                            status[8:0], sent - sent_start, full - full_start, words, sent_wanted));
+  endtask
+
+  // Zero-hop record written just behind the oldest unread word
+  // A's 4 hops leave lane 0 holding hop 3, on the high side, when B starts. B's base then lies one word past the
+  // oldest unread word, so a stray push of that entry (slot 2) lands on that word's high half.
+  task automatic check_record_wrap();
+    tsu_frame_spec spec;
+    longint sent_start;
+    longint sent_end;
+    longint full_start;
+    longint full_end;
+    int filled;
+    apb_expect(REG_TEL_STATUS, 32'h1000, 32'h11FF);
+    read_counter(REG_REC_SENT, sent_start);
+    read_counter(REG_REC_DROP_FULL, full_start);
+    record_ready_mode = READY_MANUAL;
+    record_ready_manual = 0;
+
+    // Fill 254 words, with gaps that keep the staging queues from dropping a record
+    filled = FILL_SINGLES + 5 * FILL_FIVES;
+    progress($sformatf("rec_tready low, %0d one-word and %0d five-word records", FILL_SINGLES, FILL_FIVES));
+    for (int i = 0; i < FILL_SINGLES; i++) send_spec(short_hop_spec(0), 8);
+    for (int i = 0; i < FILL_FIVES; i++) send_spec(short_hop_spec(8), 8);
+    settle_held_records();
+    expect_held("buffer filled", filled - PORT_HELD_WORDS, sent_start, 2, full_start);
+
+    // Add A, with lane 0 taking hop 3 last
+    send_spec(short_hop_spec(4), 8);
+    settle_held_records();
+    expect_held("4-hop record A added", filled + 3 - PORT_HELD_WORDS, sent_start, 2, full_start);
+
+    // Add B, a zero-hop record of 5 beats
+    spec = short_hop_spec(0);
+    spec.payload = 192;
+    send_spec(spec, 8);
+    settle_held_records();
+    expect_held("zero-hop record B added", filled + 4 - PORT_HELD_WORDS, sent_start, 2, full_start);
+
+    // Release the port and read every record
+    record_ready_mode = READY_ALWAYS;
+    drain();
+    read_counter(REG_REC_SENT, sent_end);
+    read_counter(REG_REC_DROP_FULL, full_end);
+    progress($sformatf("port released: REC_SENT +%0d, REC_DROP_FULL +%0d", sent_end - sent_start,
+                       full_end - full_start));
+    if (sent_end - sent_start != FILL_SINGLES + FILL_FIVES + 2 || full_end != full_start)
+      bench_error($sformatf("record buffer wrap: REC_SENT +%0d, REC_DROP_FULL +%0d, expected +%0d and +0",
+                            sent_end - sent_start, full_end - full_start, FILL_SINGLES + FILL_FIVES + 2));
+    apb_expect(REG_TEL_STATUS, 32'h1000, 32'h11FF);
+  endtask
+
   // Records dropped at admission with room to spare
   task automatic run_record_admission();
     tsu_frame_spec shape;
@@ -1782,6 +1862,9 @@ module kamakura_tsu_tb;
     check_record_share(short_hop_spec(5), 2999);
     shape = generator.full_load_spec(0);
     check_record_share(shape, 600);
+
+    // Buffer wrap with the port held
+    check_record_wrap();
     check_counters();
   endtask
 
