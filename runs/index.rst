@@ -387,3 +387,63 @@ it.
      - 0 router markers, DRC pass
      - 24,765
      - ``r14-tree-and-grid.rst``
+   * - 33
+     - commit 1b51625: the delay line's split hold and admission by the queues' peak, built at commit 4954ace with
+       the flow of release 1.3
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone: whole run SIGNOFF PASS (28 passed); the port-buffer
+       check failed (``rst_n`` behind two buffers) and the clock tree drew 7.51 mW, over its 7.31 mW budget
+     - +61.1 (sign-off, SS)
+     - 0
+     - +6.17 (sign-off, FF)
+     - not read (logs lost with the machine)
+     - 4,356
+     - 0 router markers, DRC pass
+     - 24,891
+     - ``r15-source-pause-and-admission.rst``
+   * - 34
+     - as run 33, commit 0ec437f: a repair buffer behind a port's buffer folded into it in the ECO round
+     - stopped in its sign-off run once the tree's power was known (the tree of run 33)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 24,891
+     - ``r15-source-pause-and-admission.rst``
+   * - 35
+     - as run 33, commit 225f384: leaves of up to 64 sinks within 80 um at 45 ps
+     - stopped in its ECO round once the port-buffer check on the placed netlist failed on the same chain
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 24,891
+     - ``r15-source-pause-and-admission.rst``
+   * - 36 (tree trials)
+     - as run 33
+     - clock tree stage alone on the placement of run 33 and on the folded one that run 37 keeps: sink groups, their
+       span and the leaf slew, seven trials (``make tree-trial``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 24,891
+     - ``r15-source-pause-and-admission.rst``
+   * - 37 (R27)
+     - as run 33, commit d5bedeb (layout inputs of commit 400ecd2): port buffer chains folded at placement and in the
+       ECO, leaves of up to 64 sinks within 80 um at 50 ps
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone: whole run SIGNOFF PASS (28 passed), own checks and
+       view checks pass
+     - +36.5 (sign-off, SS)
+     - 0
+     - +6.15 (sign-off, FF)
+     - 11 tracks on 11 edges after repair
+     - 2,987 (2,673 clock tree, 303 global route, 11 ECO)
+     - 0 router markers, DRC pass
+     - 24,891
+     - ``r15-source-pause-and-admission.rst``
