@@ -8,15 +8,16 @@ is on ``VDD``, and both share ``VSS``. The packet broker holds 16 copies, one fo
 what the hand-off contains and what the chip must provide around each copy. The ports and registers are in the
 interface document, and the function is in the specification.
 
-The hand-off of release 1.3 is layout R26, the RTL of commit 04223fb built by ``make signoff SIGNOFF_FLAGS=--record``
-in a clean clone of commit 67ccf6a (``make final``, the sign-off run's parasitics and ``make eco``). Figures marked R26
-are read from its views, from the project's own checks on its final netlist and from the whole sign-off run on it that
-wrote the record (commit 892a48e). R26 has the RTL, ports, pins, outline, bumps, constraints, spares, port buffers and
-clock tree settings of layout R25 of release 1.2; its power grid places the M5 straps so that every row's end lies
-near a via stack, and since that moved the placement, every cell and wire of R26 is new. Figures marked R25 come from
-the record run of R25 (commit 61291df), R24 from that of R24 (commit 0385309), and R23 from layout R23 of release 1.0
-(the RTL of commit e95f62e). They stand where R26 was not measured again, and the text says so where it matters. The
-few figures that none of these gave are those of layout R19 (commit 19941bf), marked R19.
+The hand-off of release 1.4 is layout R27, the RTL of commit 1b51625 built by ``make signoff SIGNOFF_FLAGS=--record``
+in a clean clone of commit d5bedeb (``make final``, the sign-off run's parasitics and ``make eco``). Figures marked
+R27 are read from its views, from the project's own checks on its final netlist and from the whole sign-off run on it
+that wrote the record (commit 39cc442). R27 has the ports, pins, outline, bumps, power grid, constraints and spare
+groups of layout R26 of release 1.3. Its RTL mends two faults of release 1.3, so every cell and wire of R27 is new;
+the flow now folds a lone buffer behind a port's buffer into it, and builds the clock tree's leaves of up to 64 sinks
+within 80 um at a slew of 50 ps. Figures marked R26 come from the record run of R26 (commit 67ccf6a), R25 from that of
+R25 (commit 61291df), R24 from that of R24 (commit 0385309), and R23 from layout R23 of release 1.0 (the RTL of commit
+e95f62e). They stand where R27 was not measured again, and the text says so where it matters. The few figures that
+none of these gave are those of layout R19 (commit 19941bf), marked R19.
 
 Hand-off views
 ==============
@@ -35,7 +36,8 @@ checks in that order. You can also run the steps yourself::
 A missing database, grid log, GDS, sign-off report or simulation result stops ``make views`` with a message, and no
 view is left empty. In the release runs of commits 94535d6 and d7147b3 ``make views`` wrote every view of R23, the
 drop view among them, in the record run of commit 0385309 every view of R24, in the record run of commit
-61291df every view of R25, the spare list among them, and in the record run of commit 67ccf6a every view of R26.
+61291df every view of R25, the spare list among them, in the record run of commit 67ccf6a every view of R26, and in
+the record run of commit d5bedeb every view of R27.
 On R19 it took 2 min 17 s on 4 threads.
 
 .. list-table::
@@ -47,7 +49,7 @@ On R19 it took 2 min 17 s on 4 threads.
      - Contents
    * - GDS
      - ``kamakura_tsu.gds``
-     - The signed-off layout with the memories merged, 172 MB (R26)
+     - The signed-off layout with the memories merged, 172 MB (R27)
    * - Abstract
      - ``kamakura_tsu.lef``
      - Outline, every signal pin at its edge and layer, the supply pins ``VDD``, ``VDD_TEL`` and ``VSS`` on M9 at
@@ -80,8 +82,9 @@ On R19 it took 2 min 17 s on 4 threads.
      - ``kamakura_tsu_spares.tsv``
      - Every spare cell with its group, kind, cell, domain and place, checked against the final layout
 
-On R26 each corner's parasitics take 180 MB, the netlist with supplies 31 MB, the netlist 15 MB, the timing models
-6.2 MB (slow) and 6.0 MB (fast), each mode's constraints 0.9 MB, the abstract 0.34 MB and the spare list 0.07 MB.
+On R27 each corner's parasitics take 179 MB, the netlist with supplies 31 MB, the netlist 15 MB, the timing models
+6.1 MB (slow) and 6.4 MB (fast), each mode's constraints 0.9 to 1.0 MB, the abstract 0.34 MB and the spare list
+0.07 MB.
 
 Timing model
 ------------
@@ -109,22 +112,22 @@ as to any cell (``set_timing_derate -early 0.95 -late 1.05`` scales delays, not 
 The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. To meet them,
 clock the neighbouring registers at that arrival. The constraints refer each budget to the register nearest the mean.
 
-.. list-table:: Reference arrival of the port budgets (R26, early to late, ps; R25 in brackets)
+.. list-table:: Reference arrival of the port budgets (R27, early to late, ps; R26 in brackets)
    :header-rows: 1
 
    * - Clock
      - Slow corner
      - Fast corner
    * - ``clk``
-     - 293.0 to 348.1 (291.9 to 342.1)
-     - 173.3 to 203.9 (172.9 to 201.2)
+     - 288.0 to 340.5 (293.0 to 348.1)
+     - 170.6 to 198.3 (173.3 to 203.9)
    * - ``pclk``
-     - 86.7 to 104.4 (75.1 to 93.3)
-     - 50.2 to 59.7 (40.4 to 48.9)
+     - 76.8 to 97.4 (86.7 to 104.4)
+     - 42.4 to 49.7 (50.2 to 59.7)
 
-A chip that balanced its tree to R25's arrivals must move by these differences at R26: ``clk`` arrives up to 6.0 ps
-later at the slow corner and 2.7 ps later at the fast one, and ``pclk`` about 11 ps later at both. The arrivals are
-those of the flat timing of ``make check-views-model`` in the record run of commit 67ccf6a.
+A chip that balanced its tree to R26's arrivals must move by these differences at R27: ``clk`` arrives 5.0 to 7.6 ps
+earlier at the slow corner and 2.7 to 5.6 ps earlier at the fast one, and ``pclk`` 7.0 to 10.0 ps earlier at both.
+The arrivals are those of the flat timing of ``make check-views-model`` in the record run of commit d5bedeb.
 
 The model leaves out the exceptions that end at a clock, which are the bounds between ``clk`` and ``pclk``. No port
 path crosses between the clocks, so no port's timing changes.
@@ -132,12 +135,12 @@ path crosses between the clocks, so no port's timing changes.
 ``make check-views-model`` times each model in a small wrapper with the ``func`` budgets and compares the worst setup
 and hold slack of every port group with that of the block timed flat with its parasitics at the same corner. Every
 group must agree within 3 ps. The 3 ps covers the table lookup of the model's arcs and the drivers' delay into the pin
-capacitance in place of the port net, which together moved the slack of every group by no more than 2.30 ps on R26
-(below), 1.88 ps on R25, 0.96 ps on R24 and 0.92 ps on R23. It is under half the block's least hold slack at the fast
-corner (6.25 ps, R26), and far under what a model that counts the clock driver (about 25 ps) or lacks the derate on
-its clock-to-output arcs (5% of about 500 ps) would be off by.
+capacitance in place of the port net, which together moved the slack of every group by no more than 2.10 ps on R27
+(below), 2.30 ps on R26, 1.88 ps on R25, 0.96 ps on R24 and 0.92 ps on R23. It is under half the block's least hold
+slack at the fast corner (6.15 ps, R27), and far under what a model that counts the clock driver (about 25 ps) or
+lacks the derate on its clock-to-output arcs (5% of about 500 ps) would be off by.
 
-.. list-table:: Port slack of R26 in the record run of commit 67ccf6a, flat and in the model, slow corner (ps)
+.. list-table:: Port slack of R27 in the record run of commit d5bedeb, flat and in the model, slow corner (ps)
    :header-rows: 1
 
    * - Ports
@@ -146,37 +149,37 @@ its clock-to-output arcs (5% of about 500 ps) would be off by.
      - Output setup
      - Output hold
    * - ``s_axis_*``
-     - 143.0 / 143.8
-     - 65.0 / 64.0
-     - 305.8 / 303.6
-     - 168.1 / 169.3
+     - 137.9 / 139.0
+     - 67.0 / 65.6
+     - 323.4 / 321.6
+     - 151.8 / 152.9
    * - ``m_axis_*``
-     - 70.0 / 71.3
-     - 53.7 / 52.1
-     - 242.8 / 240.5
-     - 123.4 / 124.7
+     - 43.9 / 43.9
+     - 88.3 / 87.8
+     - 203.2 / 201.1
+     - 119.9 / 121.0
    * - ``rec_*``
-     - 62.5 / 63.1
-     - 74.9 / 73.9
-     - 182.8 / 180.8
-     - 126.3 / 127.6
+     - 53.7 / 53.7
+     - 55.3 / 54.7
+     - 163.1 / 161.0
+     - 123.2 / 124.3
    * - ``stat_*``
-     - 300.8 / 301.2
-     - 59.9 / 59.0
-     - 421.5 / 420.1
-     - 91.8 / 92.8
+     - 274.4 / 275.0
+     - 73.0 / 72.2
+     - 437.4 / 435.9
+     - 70.9 / 71.8
    * - ``pwr_*``
-     - 228.0 / 229.0
-     - 92.1 / 90.7
-     - 262.0 / 260.5
-     - 176.2 / 177.2
+     - 166.0 / 166.9
+     - 146.7 / 145.5
+     - 267.2 / 265.4
+     - 165.1 / 166.4
    * - ``apb_*``
-     - 5657.1 / 5656.2
-     - 37.8 / 37.6
-     - 5843.9 / 5843.5
-     - 82.5 / 82.8
+     - 5620.5 / 5619.2
+     - 40.7 / 41.0
+     - 5756.4 / 5755.9
+     - 145.7 / 145.9
 
-.. list-table:: Port slack of R26 in the record run of commit 67ccf6a, flat and in the model, fast corner (ps)
+.. list-table:: Port slack of R27 in the record run of commit d5bedeb, flat and in the model, fast corner (ps)
    :header-rows: 1
 
    * - Ports
@@ -185,62 +188,63 @@ its clock-to-output arcs (5% of about 500 ps) would be off by.
      - Output setup
      - Output hold
    * - ``s_axis_*``
-     - 329.2 / 330.1
-     - 14.9 / 13.7
-     - 412.3 / 410.1
-     - 84.2 / 85.3
+     - 326.4 / 327.5
+     - 18.4 / 17.0
+     - 417.9 / 415.9
+     - 76.6 / 77.6
    * - ``m_axis_*``
-     - 255.1 / 256.2
-     - 17.4 / 16.0
-     - 363.7 / 361.7
-     - 53.2 / 54.2
+     - 239.7 / 240.0
+     - 31.1 / 30.5
+     - 343.9 / 342.3
+     - 50.7 / 51.7
    * - ``rec_*``
-     - 231.2 / 232.0
-     - 20.4 / 19.2
-     - 306.6 / 304.7
-     - 55.9 / 56.9
+     - 219.4 / 219.8
+     - 15.3 / 14.7
+     - 302.4 / 300.7
+     - 49.5 / 50.5
    * - ``stat_*``
-     - 452.2 / 452.7
-     - 11.9 / 10.8
-     - 482.2 / 480.8
-     - 49.6 / 50.7
+     - 440.9 / 441.5
+     - 15.8 / 14.9
+     - 490.2 / 488.3
+     - 37.7 / 38.7
    * - ``pwr_*``
-     - 340.0 / 341.0
-     - 38.7 / 37.3
-     - 374.0 / 372.4
-     - 76.5 / 77.4
+     - 320.9 / 321.8
+     - 55.2 / 53.9
+     - 369.8 / 368.1
+     - 76.0 / 77.0
    * - ``apb_*``
-     - 5814.6 / 5814.0
-     - 12.7 / 12.6
-     - 5904.8 / 5904.5
-     - 40.2 / 40.5
+     - 5800.6 / 5799.4
+     - 12.4 / 12.7
+     - 5869.2 / 5868.9
+     - 62.9 / 63.0
 
-On R26 the model reads up to 2.30 ps less setup slack than flat timing at the outputs, the most at the ``m_axis_*``
-outputs at the slow corner. At the inputs it reads up to 1.32 ps more, but up to 0.87 ps less at ``apb_*``. Its hold
-slack lies within 1.54 ps of flat timing either way, so ``make check-views-model`` passes at both corners.
+On R27 the model reads up to 2.10 ps less setup slack than flat timing at the outputs, the most at the ``rec_*``
+outputs at the slow corner. At the inputs it reads up to 1.08 ps more, but up to 1.27 ps less at ``apb_*``. Its hold
+slack lies within 1.38 ps of flat timing either way, so ``make check-views-model`` passes at both corners.
 
 Parasitics, constraints and netlists
 ------------------------------------
 
 ASAP7 has one set of extraction rules, so both SPEF files come from the same rules. The two extractions of R25 (not
-compared again on R26) give each of the 101,027 nets the same total capacitance and differ in fewer than 400 of their
-6.3 million lines, in the numbering of some internal nodes and in the fifth or sixth digit of some values.
+compared again on R26 or R27) give each of the 101,027 nets the same total capacitance and differ in fewer than 400 of
+their 6.3 million lines, in the numbering of some internal nodes and in the fifth or sixth digit of some values.
 
 The constraints of each mode refer the port budgets to a register's clock pin (``-reference_pin``), so read them with
 the block's netlist and parasitics, in flat timing. They were written against the slow corner's parasitics and name
-the slow corner's reference register, where sign-off picks one at each corner. On R26 the written constraints name
-``u_parser.copy1_q[341]`` for ``clk`` and ``u_apb_bridge.bus_strb[1]`` for ``pclk``. Timed flat from the netlist and
-parasitics, the ``clk`` budgets refer to ``u_realign.pk_data[48]`` at the slow corner and
-``u_realign.u_window_delay.g_entry[4].entry_data_q[391]`` at the fast one, and the ``pclk`` budgets to
-``u_apb_bridge.bus_strb[1]`` and ``u_apb_bridge.error_q``. The written
+the slow corner's reference register, where sign-off picks one at each corner. On R27 the written constraints name
+``u_realign.g_ring[0].ring_data_q[477]`` for ``clk`` and ``u_apb_bridge.bus_addr[4]`` for ``pclk``. Timed flat from
+the netlist and parasitics, the ``clk`` budgets refer to ``u_beat_buffer.mark_bytes[11][1]`` at the slow corner and
+``u_realign.g_ring[4].ring_data_q[47]`` at the fast one, and the ``pclk`` budgets to ``u_apb_bridge.bus_addr[4]`` and
+``u_apb_bridge.u_ack_sync.stage2``. The written
 constraints and flat timing therefore refer ``clk`` to different registers. The constraints keep the block's driving
 cells (``BUFx4_ASAP7_75t_R`` on every input) and loads (4 fF on every output).
 
 In the netlist with supplies, every cell under ``u_tel``, every member of the ``PD_TEL`` group (buffers that the flow
 added inside the fence, and the fence's 12 spare groups) and every tap, fill and decap inside the fence is on
-``VDD_TEL``. Every other cell is on ``VDD``, the clamps (``u_clamp_*``) and the record port (``u_rec_port``)
-included. ``make check-views-supplies`` checks this. R26 has 287,523 cells, the 1,026 spares and the 57 cells that tie
-their inputs included, and 81,340 of them are on ``VDD_TEL``. R25 had 287,195 and 81,296 (23,664 under ``u_tel``,
+``VDD_TEL``. Every other cell is on ``VDD``, the clamps (``u_clamp_*``) and the record port (``u_rec_port``) included.
+``make check-views-supplies`` checks this. R27 has 288,990 cells, the 1,026 spares and the 57 cells that tie their
+inputs included, and 84,651 of them are on ``VDD_TEL`` (24,744 under ``u_tel``, 5,271 more from the group and 54,636
+taps, fill and decaps in the region). R26 had 287,523 and 81,340, R25 287,195 and 81,296 (23,664 under ``u_tel``,
 5,643 more from the group and 51,989 taps, fill and decaps in the region), R24 287,607 and 81,349, and R23 305,882 and
 87,502.
 
@@ -364,7 +368,7 @@ M8 and M9 for its grid, so the chip routes nothing over it. Feed every bump.
 The abstract obstructs the whole outline on every layer that the block wires, so your router stays out of it.
 ``make check-views-abstract`` reads those layers from the final DEF's signal and special wiring and requires that
 the abstract's obstructions and pins on each of them cover the outline, to within one manufacturing grid step
-(0.001 um). The check of commit febc1ac passes on the abstract and final DEF of R23, R24, R25 and R26, with each of
+(0.001 um). The check of commit febc1ac passes on the abstract and final DEF of R23, R24, R25, R26 and R27, with each of
 M1 to M9 covered 100.000% by one obstruction over the whole outline.
 
 The die is 351.00 x 175.50 um and the core 348.84 x 173.34 um, with a margin of 1.08 um on every side. Bumps sit on M9
@@ -405,7 +409,7 @@ Static drop adds up across the levels of the hierarchy, so the chip's limit is d
 2.4% of the supply on each rail at full load (3% at 1.25 times that load), measured from its bumps. The drop in the
 chip's package, bumps and regulator comes on top of it.
 
-.. list-table:: Static drop at full load, typical corner (R26, whole sign-off run)
+.. list-table:: Static drop at full load, typical corner (R27, whole sign-off run)
    :header-rows: 1
 
    * - Rail
@@ -413,23 +417,23 @@ chip's package, bumps and regulator comes on top of it.
      - Worst instance
      - Location (um)
    * - ``VDD``
-     - 0.93% (6.53 mV)
+     - 0.93% (6.52 mV)
      - ``u_beat_buffer.g_slice[2].u_ram.u_macro``
      - 50.808, 75.516
    * - ``VDD_TEL``
-     - 0.92% (6.41 mV)
+     - 0.91% (6.34 mV)
      - ``u_tel.u_buffer_low.u_macro``
      - 211.944, 38.412
    * - ``VSS``
-     - 1.05% (7.34 mV)
+     - 1.04% (7.28 mV)
      - ``u_beat_buffer.g_slice[5].u_ram.u_macro``
      - 97.464, 98.220
 
-The table is the drop view of R26 (``kamakura_tsu_ir.tsv``), which the record run of commit 67ccf6a wrote from its
-whole sign-off run. On R25 the drop was 1.90%, 0.88% and 1.48%, on R24 1.28%, 0.88% and 1.15%, and on R23 1.02%,
-0.89% and 1.51%. The worst points of R24 and R25 lay in the first 5.3 um of the rows east of the beat buffer memories,
-which the M5 straps then reached only from one side; R26's grid gives those rows a via stack 1.9 um in
-(``runs/r14-tree-and-grid.rst``). The worst points of R26 are memory supply pins.
+The table is the drop view of R27 (``kamakura_tsu_ir.tsv``), which the record run of commit d5bedeb wrote from its
+whole sign-off run. On R26 the drop was 0.93%, 0.92% and 1.05%, on R25 1.90%, 0.88% and 1.48%, on R24 1.28%, 0.88% and
+1.15%, and on R23 1.02%, 0.89% and 1.51%. The worst points of R24 and R25 lay in the first 5.3 um of the rows east of
+the beat buffer memories, which the M5 straps then reached only from one side; R26's grid gives those rows a via stack
+1.9 um in (``runs/r14-tree-and-grid.rst``). The worst points of R26 and R27 are memory supply pins.
 
 Pins
 ====
@@ -572,8 +576,8 @@ then on each port's net and buffer are kept from repair, because resizing would 
 cell, and hold repair would pad at the pin. Hold padding of a port path therefore lands behind the buffer, in the
 block. The ECO buffers any port that has no buffer, and pads an output's hold ahead of its buffer.
 ``make check-port-buffers`` checks all of this on a netlist (see Tests, Own checks on the netlist and layout). On
-R26 it passes with 2,094 ports buffered and 23 without a buffer by design, and 427 inputs have hold padding behind
-their buffer (870 on R25).
+R27 it passes with 2,094 ports buffered and 23 without a buffer by design, and 846 inputs have hold padding behind
+their buffer (427 on R26, 870 on R25).
 
 Layout R24 had delay cells in these places. Placement had buffered every port with ``HB1xp67``, the smallest
 buffer once the delay cells were let in for hold repair, and the ECO then put a BUFx4 behind 841 outputs and 3 scan
@@ -615,7 +619,8 @@ enable of every clock gate. A chain never mixes clocks or power domains.
      - ``pclk``
      - 66
 
-R26 has 24,750 flops on its chains, as R25 and R24 had, and the count leaves out the 114 spare flops. R23 had 24,650,
+R27 has 24,765 flops on its chains, 15 more than R26, R25 and R24 had, since the mended RTL adds 15 flops, and the
+count leaves out the 114 spare flops. R23 had 24,650,
 with 760 in each main chain but 759 in chains 2 and 12, and the ring added flops to the main rail. Since release 1.1
 each chain is threaded along the leaves of the clock tree after the tree is built, so a chain's order follows the tree
 and not the placement. Each chain ends on a flop with a reset, so every ``scan_out`` is known after a core reset. The
@@ -634,8 +639,8 @@ The block carries 57 groups of spare cells in its base layers, 45 on ``VDD`` and
 so that a late fix can be made in metal only. Every group holds the same 18 RVT spares: an inverter, a buffer, 2- and
 3-input NAND and NOR, 2-input AND and OR, AOI21, OAI21, XOR, XNOR, an ``AO22x1`` as 2:1 select, two ``SDFHx1`` scan
 flops, an ``ICGx1`` clock gate and a tie-high and a tie-low cell. Every point of a standard-cell row lies within 40 um
-(Manhattan) of a group of its own domain. On R26, as on R25, the farthest lies 37.3 um from a ``PD_MAIN`` group and
-36.9 um from a ``PD_TEL`` group. The specification gives the grid and the kinds.
+(Manhattan) of a group of its own domain. On R27 the farthest lies 37.3 um from a ``PD_MAIN`` group and
+37.5 um from a ``PD_TEL`` group (R26: 37.3 and 36.9 um). The specification gives the grid and the kinds.
 
 .. list-table:: Columns of ``kamakura_tsu_spares.tsv``
    :header-rows: 1
@@ -692,8 +697,8 @@ flop. You can rerun it, and the comparison with a rail-on run, on the final file
   make check-teloff-x CHECK_NETLIST=build/flow/kamakura_tsu.v CHECK_DEF=build/flow/kamakura_tsu.def
   make check-teloff-rail CHECK_NETLIST=build/flow/kamakura_tsu.v CHECK_DEF=build/flow/kamakura_tsu.def
 
-On R26, as on R25, the run passes (``RESULT PASS 48 frames (strip 16, decap 16, pass 16) over 386 cycles``). Every
-frame came out as the reference model predicts, the record port and ``pwr_tel_idle`` stayed 0, and none of the 19,714
+On R27, as on R26, the run passes (``RESULT PASS 48 frames (strip 16, decap 16, pass 16) over 386 cycles``). Every
+frame came out as the reference model predicts, the record port and ``pwr_tel_idle`` stayed 0, and none of the 19,719
 watched main-rail flops went unknown in the 386 cycles. The 90 spare flops on ``VDD`` are not watched, because their
 outputs are open. The comparison with the rail-on run passes as well, with no main-rail flop or output differing over
 327 cycles. On R19 the same run had failed with 5,189 main-rail flops unknown, which led to the realigner change of
