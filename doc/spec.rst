@@ -748,8 +748,8 @@ Clock tree
 
 The tree of ``clk`` starts at its pin in the middle of the north edge and is
 built after placement, of LVT buffers from BUFx4 to BUFx16f, with a skew bound
-of 50 ps. Its leaves aim at a slew of 45 ps at the slow corner. Only the trunk
-gets the wide routing rule. The memories' clock pins are taken off the tree
+of 50 ps. Its leaves drive groups of up to 64 sinks within 80 um and aim at a
+slew of 50 ps at the slow corner. Only the trunk gets the wide routing rule. The memories' clock pins are taken off the tree
 while it is built and then hung on the leaf of the nearest register of their
 own domain, so that each memory is clocked with the registers that feed and
 read it. The 58 clock gates of more than 64 flops each sit near the centre of
@@ -759,14 +759,13 @@ spare clock gates are on no tree.
 The tree builder places the whole tree, its top included, and balances every
 register to its longest branch within the skew bound. That branch is the
 telemetry domain's: its entry gate (``u_tel.u_clock_gate``), the second cell
-from the pin, drives the domain's own registers and, through two levels of
-buffers, 61 gates inside the domain, and the registers behind the largest of
-these, the slot gates of the record queues, span 170 um of the fence and take
-three more levels. Every other branch is padded up to it. A top of the tree
-placed by hand and a telemetry branch built by hand were both tried for
-release 1.3, and both made the tail later and the skew larger, so the tree is
-built as before. The grid below the tree changed in release 1.3: the M5 straps
-stand so that every row's end lies within 3.6 um of a via stack.
+from the pin, drives the domain's own registers and 63 gates inside the
+domain, and the registers behind these, in groups that span up to 195 um of
+the fence, take two or three more levels. Every other branch is padded up to
+it. A top of the tree placed by hand and a telemetry branch built by hand both
+made the tail later and the skew larger, so the tree builder places the whole
+tree. The grid's M5 straps stand so that every row's end lies within 3.6 um of
+a via stack.
 
 .. list-table:: Clock tree targets
    :header-rows: 1
