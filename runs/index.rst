@@ -447,3 +447,15 @@ it.
      - 0 router markers, DRC pass
      - 24,891
      - ``r15-source-pause-and-admission.rst``
+   * - 38 (R27 release)
+     - as run 37, commit 39cc442
+     - ``make signoff`` in a clean clone: whole run with the release bars SIGNOFF PASS (29 passed), own checks and view
+       checks pass, exit code 0, the same final DEF as run 37; release 1.4
+     - +36.5 (sign-off, SS)
+     - 0
+     - +6.15 (sign-off, FF)
+     - 11 tracks on 11 edges after repair
+     - 2,987 (2,673 clock tree, 303 global route, 11 ECO)
+     - 0 router markers, DRC pass
+     - 24,891
+     - ``r15-source-pause-and-admission.rst``

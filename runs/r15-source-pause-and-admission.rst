@@ -197,3 +197,7 @@ The tree's leaves of 50 ps took 167 buffers and 0.75 mW off R26's tree and 7 to 
 delay, and raised the skew by 5.7 ps and the slew by 4.4 ps, within sign-off's limits. The two clock targets stay
 missed, for the reason that release 1.3 gave: every register is padded to the telemetry registers behind the domain's
 entry gate and a second gate.
+
+The release run, ``make signoff`` in a clean clone of commit 39cc442 (the record of R27 on commit d5bedeb), rebuilt
+R27 with the same final DEF and the same figures in 130 minutes, and its whole run with the release bars ended
+``SIGNOFF PASS`` with 29 checks passed, the record's 21 figures among them; every own and view check passed.
