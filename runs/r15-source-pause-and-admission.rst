@@ -126,6 +126,19 @@ ended ``SIGNOFF PASS`` with 28 checks passed, and every own check, the drop of e
 every view check passed. The tree step built 1,395 buffers on ``clk`` and 9 on ``pclk``, as the trial above did on the
 same placement.
 
+Excerpt of the record run's whole sign-off run (``build/signoff_full``)::
+
+  SIGNOFF PASS kamakura_tsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  setup/func/SS 0.036548 ns (at least 0), m_axis_tready to u_egress.u_skid_gate.u_icg/ENA
+  hold/func/FF 0.006147 ns (at least 0), u_parser.pr_gre_seq[7]$_DFFE_PP_/QN to u_parser.s4_gre_seq[7]$_DFFE_PP_/SI
+  port_skew/func/SS/clk 0.027461 ns (at most 0.05), u_stat_pipe.stage1[144]$_DFF_P_/CLK at 0.2909, mean 0.3183
+  slew/func/TT 39.924 ps (at most 60), u_stat_pipe.stat_out[153]$_DFF_P_/CLK; 0 of 25315 pins over
+  drop/VSS 1.0396 % (at most 2.4), 7.28 mV at u_beat_buffer.g_slice[5].u_ram.u_macro (97.464, 98.22)
+
+The last line of the release run's whole sign-off run::
+
+  SIGNOFF PASS kamakura_tsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 .. list-table:: Layout R26 (record run of commit 67ccf6a) against R27 (record run of commit d5bedeb)
    :header-rows: 1
    :widths: 46 27 27
