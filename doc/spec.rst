@@ -329,10 +329,9 @@ at 1.0 GHz.
 Latency is counted from the edge that accepts the first input beat of a frame
 to the edge that accepts its first output beat, with ``m_axis_tready`` high.
 It is at most 24 cycles for every class when the source sends the frame's
-first ten beats, or all of them if fewer, on consecutive cycles, whatever it
-sends after them. The worst case is a strip frame
-whose stack ends in beat 9 (E + H + S = 640), because the UDP checksum needs
-the whole stack. Edge n is the nth edge after the one that accepted beat 0.
+first eleven beats, or all of them if fewer, on consecutive cycles, whatever
+it sends after them. The worst case is a strip frame whose stack ends in
+beat 9 (E + H + S = 640), because the UDP checksum needs the whole stack. Edge n is the nth edge after the one that accepted beat 0.
 
 .. list-table::
    :header-rows: 1
